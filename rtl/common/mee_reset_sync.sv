@@ -1,0 +1,32 @@
+// Reset synchronizer: asserts asynchronously, releases two clock edges after the pin.
+module mee_reset_sync (
+  input  logic clk,
+  input  logic rst_n_pin,
+  input  logic scan_mode,
+  output logic rst_n_sync
+);
+
+  logic stage1_n;
+  logic stage2_n;
+
+  // Stage 1 clears and stage 2 sets while the pin is low, so no inverter sits between them
+  DFFASRHQNx1_ASAP7_75t_R u_stage1 (
+    .CLK    (clk),
+    .D      (1'b1),
+    .RESETN (rst_n_pin),
+    .SETN   (1'b1),
+    .QN     (stage1_n)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_R u_stage2 (
+    .CLK    (clk),
+    .D      (stage1_n),
+    .RESETN (1'b1),
+    .SETN   (rst_n_pin),
+    .QN     (stage2_n)
+  );
+
+  // Scan bypass: the tester drives the reset straight from the pin
+  assign rst_n_sync = scan_mode ? rst_n_pin : stage2_n;
+
+endmodule

@@ -1,0 +1,20 @@
+// Simulation model of the kit's DFFASRHQNx1 cell for the project's own runs.
+module DFFASRHQNx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic D,
+  input  logic RESETN,
+  input  logic SETN,
+  output logic QN
+);
+
+  always_ff @(posedge CLK or negedge RESETN or negedge SETN) begin
+    if (!RESETN) begin
+      QN <= 1'b1;
+    end else if (!SETN) begin
+      QN <= 1'b0;
+    end else begin
+      QN <= ~D;
+    end
+  end
+
+endmodule
