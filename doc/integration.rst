@@ -1,0 +1,186 @@
+=================
+Integration notes
+=================
+
+Walhalla-MEE is delivered as one hard block, ``mee``, placed once for each of
+the die's sixteen LPDDR5 channels between the NoC and that channel's
+controller. These notes list what the chip around it must provide and what it
+can rely on. Port widths and protocols are in the interface specification,
+and the function, latencies and bounds in the specification.
+
+Placement and pins
+==================
+
+The block is about 2:1 with its long edges north and south. The NoC port
+(``noc_*``) is on the north edge over the middle, the controller port
+(``mc_*``) on the south edge, and the key load (``key_load_*``) and poison
+query (``poison_*``) ports on the west edge. The controller is expected to
+abut the south edge, since its port budget is 380 ps, while the NoC router
+may be distant (500 ps).
+
+Signals are routed up to M7 inside the block. The chip routes over it only on
+the layers that its LEF leaves free.
+
+Clocks
+======
+
+- ``core_clk`` runs at 1.0 GHz and ``key_clk`` at 200 MHz. The two are
+  asynchronous, and no phase or ratio between them is assumed.
+- ``key_clk`` may be stopped while no key load is in progress. Traffic does
+  not depend on it.
+- In the ``shift`` test mode both clocks run at 100 MHz from the tester.
+- The Liberty views time every port from its clock pin, with the block's
+  insertion delay included, so the chip's tree can balance the port
+  registers against its own.
+
+Resets
+======
+
+``core_rst_n`` and ``key_rst_n`` are active low and can be asserted
+asynchronously. They are released inside the block through its own
+synchronizers, so the chip need not synchronize them.
+
+- ``core_rst_n`` must be held for at least 8 ``core_clk`` cycles, and
+  ``key_rst_n`` for at least 4 ``key_clk`` cycles.
+- Each reset acts on its own domain only. A key reset leaves traffic running.
+- A core reset abandons every transaction outstanding on the NoC and
+  controller ports, which get no response. The NoC master's port toward the
+  block and the controller must be reset with ``core_rst_n``, or must drop
+  their outstanding transactions with the block, since a response that
+  arrives after the reset has no defined outcome.
+- After a core reset no transfer completes for at least 258 ``core_clk``
+  cycles while the tables initialize. Every tensor is then closed and
+  poisoned, and every key slot is unloaded.
+
+NoC master
+==========
+
+The NoC master (the NPU's DMA and load/store traffic through the router) must
+keep these rules:
+
+- Every request is one 64-byte aligned line (INCR, four 128-bit beats) with
+  full strobes, with the tensor and key slot in the user field.
+- Each outstanding transaction of one direction has its own ID, configuration
+  packets included. The throughput of one line per 5 cycles assumes this. A
+  reused ID is served, but waits for the previous transaction with that ID,
+  which costs a full round trip each time.
+- Every AW is presented without waiting for its W data to be taken, because
+  the block takes the W beats of a write only after its AW. An interconnect
+  that holds AW behind W deadlocks.
+- R beats of different IDs can be interleaved, as AXI4 allows.
+- A tensor is written in a write pass that writes each of its lines once,
+  exactly as many as the line count of the configuration packet, under the
+  slot that will later be used to read it. A line written twice in one pass
+  repeats its keystream.
+- The writes of a pass are complete when the configuration packet's B and
+  every line's B have returned. In the base revision a read of the tensor
+  must be accepted no earlier than the third cycle after the last of these
+  B handshakes, which the command processor's 16-cycle fence covers. The ECO
+  revision drops this wait.
+- A read pass reads every line of the tensor once, and its reads are issued
+  only after the configuration packet's B has returned.
+- A tensor must not be read while its write pass is open.
+- A pass cannot be aborted. A pass with missing lines keeps its tensor open
+  and poisoned until a core reset.
+- A pass on one channel covers at most 16,382 lines of that channel.
+
+Controller
+==========
+
+- The controller returns the four R beats of a line together. Lines may come
+  back in any order. A line whose beats are interleaved with another line of
+  the same slice still decrypts correctly, but its pass keeps poison.
+- It accepts 7-bit IDs (``{slice, tag}``), which are distinct for every
+  outstanding transaction, and up to 128 outstanding lines.
+- It answers every write with one B and every read with four beats, with
+  ``mc_rlast`` on the fourth.
+- It is reset together with the block's core domain.
+
+Root of trust
+=============
+
+- A key is loaded as four 32-bit words on ``key_clk``, first key[127:96],
+  with the slot given on the fourth word.
+- When ``key_load_ready`` returns high after the fourth word, the key is
+  installed. A second key waits meanwhile, with its first word held on the
+  port.
+- Every key loaded after a core reset must be new, never used before under
+  any version. Versions restart at 0 after a core reset, so a reused key
+  would repeat counter blocks.
+- After a core reset every slot must be loaded again before it is used.
+- A slot that an open pass uses must not be reloaded, because that pass would
+  then fail its check.
+- After a key reset, the key whose load was in progress may or may not have
+  been installed, so it is loaded again.
+- The install holds new NoC requests until every outstanding line has
+  finished, including reads still at the controller, so a key load costs
+  traffic for about the controller's latency.
+
+DMA engine
+==========
+
+- Before a tensor leaves the card, the DMA engine queries its poison bit.
+  Poison is final only when ``poison_resp_open`` is 0. A response with the
+  open bit set means that the check is still running, and the query is
+  repeated.
+- A write pass leaves its tensor poisoned. Only a read pass over the whole
+  tensor that matches its reference clears poison. The DMA engine's own read
+  of the tensor can be that read pass, provided that the data is held until a
+  query returns open 0 and poison 0.
+- A tensor with poison set is not released.
+
+Test
+====
+
+- Full scan: 32 chains in each of the four slices and 16 of the top's own,
+  144 in all, each of at most 400 flops and in one clock domain. The port
+  mapping is in the interface specification.
+- ``scan_mode`` is static and 1 in every test mode. It bypasses the reset
+  synchronizers, so the tester drives the resets directly.
+- Key material (held and copied keys, round keys in the key register, H and
+  the line masks) is neither cleared by a reset nor kept off the scan chains.
+  Scan access must therefore be closed on a card that holds keys.
+
+Power
+=====
+
+The block's grid is on M7 and above and feeds each slice's M6 supply pins.
+Static IR drop is held to 2.0% at the top and 1.0% in each slice, so 3% per
+rail in all.
+
+We have assumed the bump positions for the top's grid, since the package's
+bump map is not known yet. VDD and VSS are fed on the top grid's highest layer
+at the points (50 + 100i, 50 + 100j) um from the lower-left corner of the
+core, for every i and j that fall inside it, with VDD where i + j is even and
+VSS where it is odd. The IR
+figures hold only for these positions, so the chip's real bump map must be
+checked against them.
+
+Hand-off views
+==============
+
+The Makefile builds the views for both revisions, the base and the ECO, each
+from its signed-off layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - view
+     - content
+   * - GDS
+     - the block's layout, merged with the cells and the four SRAM macros
+   * - LEF
+     - abstract with pins, obstructions and the supply pins on the grid's
+       top layer
+   * - Liberty
+     - timing at the slow corner (SS, 0.63 V, 100 C) and the fast corner.
+       Figures that depend on the SRAMs rest on typical-only views and are
+       estimates.
+   * - netlist
+     - Verilog of the block with the four slices, for simulation and LVS
+   * - SPEF
+     - parasitics of each level at each corner, for flat timing across the
+       hierarchy
+   * - SDC
+     - constraints of the ``func`` and ``shift`` modes
