@@ -1,0 +1,339 @@
+# SETUP SHARED BY EVERY STAGE
+
+foreach name {LEVEL BUILD_DIR FLOW_HOME} {
+  if {![info exists ::env($name)]} {
+    error "environment variable $name is not set"
+  }
+}
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+file mkdir $build_dir $build_dir/reports
+
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+} else {
+  set_thread_count 4
+}
+
+source $flow_dir/settings/$level.tcl
+
+# LIBRARIES
+
+set vt_flavors {R L SL}
+set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+foreach vt $vt_flavors {
+  lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_32x46 fakeram7_128x64 fakeram_256x64 fakeram_256x128} {
+  lappend lef_files $platform_dir/lef/$macro.lef
+}
+
+# The hardened slice comes in as its own abstract and timing views
+set block_dir [file normalize $build_dir/../mee_slice]
+if {[info exists ::env(BLOCK_DIR)]} {
+  set block_dir $::env(BLOCK_DIR)
+}
+if {$level eq "mee"} {
+  lappend lef_files $block_dir/mee_slice.lef
+}
+
+proc liberty_files {corner} {
+  global platform_dir vt_flavors level block_dir
+  set corner_tag [dict get {ss SS tt TT ff FF} $corner]
+  set files {}
+  foreach vt $vt_flavors {
+    set tag [dict get {R RVT L LVT SL SLVT} $vt]
+    set dir $platform_dir/lib/NLDM
+    lappend files $dir/asap7sc7p5t_AO_${tag}_${corner_tag}_nldm_211120.lib.gz
+    lappend files $dir/asap7sc7p5t_INVBUF_${tag}_${corner_tag}_nldm_220122.lib.gz
+    lappend files $dir/asap7sc7p5t_OA_${tag}_${corner_tag}_nldm_211120.lib.gz
+    lappend files $dir/asap7sc7p5t_SIMPLE_${tag}_${corner_tag}_nldm_211120.lib.gz
+    lappend files $dir/asap7sc7p5t_SEQ_${tag}_${corner_tag}_nldm_220123.lib
+  }
+  # The fakerams ship one typical view, used at every corner
+  foreach macro {fakeram_32x46 fakeram7_128x64 fakeram_256x64 fakeram_256x128} {
+    lappend files $platform_dir/lib/NLDM/$macro.lib
+  }
+  if {$level eq "mee"} {
+    lappend files $block_dir/mee_slice_$corner.lib
+  }
+  return $files
+}
+
+# Reads the libraries of the given corners, each under its own name when
+# there are several
+proc read_libraries {corners} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach file [liberty_files $corner] {
+        read_liberty -corner $corner $file
+      }
+    }
+  } else {
+    foreach file [liberty_files [lindex $corners 0]] {
+      read_liberty $file
+    }
+  }
+}
+
+proc read_physical {} {
+  global lef_files
+  foreach file $lef_files {
+    read_lef $file
+  }
+}
+
+# Platform cells kept out of synthesis stay out of repairs too. SDFH and ICG
+# cells come in by the scan swap and the RTL only, and DFFHQx4 has no scan twin.
+proc apply_dont_use {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+}
+
+# The platform gives M8 and M9 no resistance, which the top's grid needs
+# wherever it is analysed; the values are the extraction rules'.
+proc apply_wire_rc {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# DESIGN LOADING AND SAVING
+
+# Stages without timing give no corners and skip the libraries
+proc load_stage {stage {corners {ss ff}}} {
+  global build_dir
+  read_physical
+  if {[llength $corners] > 0} {
+    read_libraries $corners
+  }
+  read_db $build_dir/$stage.odb
+  if {[llength $corners] > 0} {
+    read_sdc $::env(SDC)
+    apply_dont_use
+    apply_wire_rc
+  }
+}
+
+proc save_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb
+  write_def $build_dir/$stage.def
+}
+
+# Flops that become scan flops: every DFFHQN but the first stage of a data
+# synchronizer. DFFASRHQN has no scan twin and stays off the chains.
+proc scan_candidates {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match DFFHQNx* $master]} {
+      continue
+    }
+    if {[string match *u_stage1 [$inst getName]]} {
+      continue
+    }
+    lappend flops $inst
+  }
+  return $flops
+}
+
+proc scan_master {flop_master} {
+  regsub {^DFFHQN} $flop_master SDFH scan_name
+  return $scan_name
+}
+
+# GEOMETRY SHARED BY THE MACRO AND PIN STAGES
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc layer_pitch {name} {
+  return [um [[[ord::get_db_tech] findLayer $name] getPitch]]
+}
+
+# Vertical tracks per micron that a channel gives to the pins' escapes
+proc escape_tracks_per_um {} {
+  global vertical_layers channel_track_share
+  set tracks 0.0
+  foreach layer $vertical_layers {
+    set tracks [expr {$tracks + 1.0 / [layer_pitch $layer]}]
+  }
+  return [expr {$tracks * $channel_track_share}]
+}
+
+# Channel on a macro's pin edge, wide enough for each signal pin to turn onto
+# its own vertical track, rounded up to whole sites
+proc pin_channel {master} {
+  set pins 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "POWER" && [$mterm getSigType] ne "GROUND"} {
+      incr pins
+    }
+  }
+  set width [expr {$pins / [escape_tracks_per_um]}]
+  return [expr {ceil($width / 0.054) * 0.054}]
+}
+
+proc signal_bterms {} {
+  set bterms {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      lappend bterms $bterm
+    }
+  }
+  return $bterms
+}
+
+# The slice's signal pins share the middle of its north edge, between the
+# pin channels of the two keystream buffer macros in its corners, so that
+# every instance at the top faces the north strip's middle with the same
+# abstract. Spreading them that wide eases the top's horizontal layers over
+# the slice's edge.
+proc slice_pin_zone {} {
+  global pin_layers_vertical pin_spacing_tracks
+  set master [[ord::get_db] findMaster fakeram7_128x64]
+  set reach [expr {[um [$master getWidth]] + [pin_channel $master]}]
+  lassign [core_box] core_lx core_ly core_ux core_uy
+  set zone_x0 [expr {$core_lx + $reach}]
+  set zone_x1 [expr {$core_ux - $reach}]
+
+  # A quarter more than the tightest packing leaves the pin placer a choice
+  set per_um 0.0
+  foreach layer $pin_layers_vertical {
+    set per_um [expr {$per_um + 1.0 / ($pin_spacing_tracks * [layer_pitch $layer])}]
+  }
+  set needed [expr {1.25 * [llength [signal_bterms]] / $per_um}]
+  if {$zone_x1 - $zone_x0 < $needed} {
+    error [format "pin zone of %.2f um is short of the %.2f um that the pins need" \
+      [expr {$zone_x1 - $zone_x0}] $needed]
+  }
+  return [list $zone_x0 $zone_x1]
+}
+
+# Instances of the masters that match, in the dictionary order of their names
+proc instances_of {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set sorted {}
+  foreach pair [lsort -dictionary -index 0 $found] {
+    lappend sorted [lindex $pair 1]
+  }
+  return $sorted
+}
+
+proc core_box {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+}
+
+# Areas in um2 of standard cells, taps and macros, with each scan candidate
+# counted as its scan twin so that the figure holds before and after the swap
+proc cell_areas {} {
+  set db [ord::get_db]
+  set scan_flops [dict create]
+  foreach inst [scan_candidates] {
+    dict set scan_flops [$inst getName] 1
+  }
+  set areas [dict create cells 0.0 taps 0.0 macros 0.0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $scan_flops [$inst getName]]} {
+      set master [$db findMaster [scan_master [$master getName]]]
+    }
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set kind macros
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+      set kind taps
+    } else {
+      set kind cells
+    }
+    dict set areas $kind [expr {[dict get $areas $kind] + $area}]
+  }
+  return $areas
+}
+
+proc core_area {} {
+  lassign [core_box] lx ly ux uy
+  return [expr {($ux - $lx) * ($uy - $ly)}]
+}
+
+proc set_block_value {name value} {
+  set block [ord::get_db_block]
+  set property [odb::dbDoubleProperty_find $block $name]
+  if {$property eq "NULL"} {
+    odb::dbDoubleProperty_create $block $name $value
+  } else {
+    $property setValue $value
+  }
+}
+
+proc block_value {name} {
+  return [[odb::dbDoubleProperty_find [ord::get_db_block] $name] getValue]
+}
+
+# The clock port that reaches a register's clock pin, through buffers,
+# inverters and clock gates
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getInst] getMaster]
+    set name [$master getName]
+    if {[string match ICG* $name]} {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $name]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } else {
+      error "clock of [[$iterm getInst] getName] comes from [[$driver getInst] getName] ($name)"
+    }
+  }
+  error "clock of [[$iterm getInst] getName] is too deep"
+}
+
+# Least common multiple of two lengths in um, taken on database units
+proc common_step {first second} {
+  set a [dbu $first]
+  set b [dbu $second]
+  set product [expr {$a * $b}]
+  while {$b != 0} {
+    set next [expr {$a % $b}]
+    set a $b
+    set b $next
+  }
+  return [um [expr {$product / $a}]]
+}
+
+# Step on which a slice's signal pins, on M3 and M5, meet the top's tracks
+proc slice_grid {} {
+  return [common_step [layer_pitch M3] [layer_pitch M5]]
+}

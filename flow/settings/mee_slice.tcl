@@ -1,0 +1,27 @@
+# FLOORPLAN
+set core_utilization 0.56                ;# cells, taps and macros over the core
+set core_aspect 1.0                      ;# height over width
+set core_margin 1.08                     ;# four rows between die and core
+set tap_distance 25
+set row_min_width 14.0                   ;# shorter row pieces get no tap and are dropped
+
+# MACROS
+set macro_halo 0.54                      ;# on sides without pins
+set vertical_layers {M3 M5}              ;# tracks that take the pins' escapes in a channel
+set channel_track_share 0.6              ;# of those tracks, the rest go to the grid and cell pins
+
+# PINS
+set pin_layers_vertical {M3 M5}
+set pin_spacing_tracks 2
+
+# POWER
+set grid_top_layer M6
+
+# SCAN
+set scan_chains 32
+set scan_chain_max_length 400
+
+# PLACEMENT
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.65
