@@ -1,0 +1,552 @@
+// Smoke test of the top level: key load, a write pass, a read pass and a poison query.
+
+module mee_top_smoke_tb;
+
+  localparam int LINES = 6;
+  localparam logic [8:0] TENSOR = 9'd37;
+  localparam logic [1:0] SLOT = 2'd1;
+  localparam logic [39:0] BASE = 40'h12_3456_7000;
+  localparam longint TIMEOUT_CYCLES = 20000;
+
+  // CLOCKS AND RESETS
+  logic core_clk = 1'b0;
+  logic key_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic key_rst_n = 1'b0;
+
+  // Integer half periods keep the 1:5 ratio of the clocks under any time unit
+  always #1 core_clk = !core_clk;
+  always #5 key_clk = !key_clk;
+
+  // DUT PORTS
+  logic           noc_awvalid = 1'b0;
+  logic           noc_awready;
+  logic [7:0]     noc_awid = '0;
+  logic [39:0]    noc_awaddr = '0;
+  logic [7:0]     noc_awlen = '0;
+  logic [2:0]     noc_awsize = '0;
+  logic [1:0]     noc_awburst = '0;
+  logic [11:0]    noc_awuser = '0;
+  logic           noc_wvalid = 1'b0;
+  logic           noc_wready;
+  logic [127:0]   noc_wdata = '0;
+  logic [15:0]    noc_wstrb = '0;
+  logic           noc_wlast = 1'b0;
+  logic           noc_bvalid;
+  logic           noc_bready = 1'b1;
+  logic [7:0]     noc_bid;
+  logic [1:0]     noc_bresp;
+  logic           noc_arvalid = 1'b0;
+  logic           noc_arready;
+  logic [7:0]     noc_arid = '0;
+  logic [39:0]    noc_araddr = '0;
+  logic [7:0]     noc_arlen = '0;
+  logic [2:0]     noc_arsize = '0;
+  logic [1:0]     noc_arburst = '0;
+  logic [10:0]    noc_aruser = '0;
+  logic           noc_rvalid;
+  logic           noc_rready = 1'b1;
+  logic [7:0]     noc_rid;
+  logic [127:0]   noc_rdata;
+  logic [1:0]     noc_rresp;
+  logic           noc_rlast;
+  logic           mc_awvalid;
+  logic           mc_awready = 1'b1;
+  logic [6:0]     mc_awid;
+  logic [39:0]    mc_awaddr;
+  logic [7:0]     mc_awlen;
+  logic [2:0]     mc_awsize;
+  logic [1:0]     mc_awburst;
+  logic [10:0]    mc_awuser;
+  logic           mc_wvalid;
+  logic           mc_wready = 1'b1;
+  logic [127:0]   mc_wdata;
+  logic [15:0]    mc_wstrb;
+  logic           mc_wlast;
+  logic           mc_bvalid = 1'b0;
+  logic           mc_bready;
+  logic [6:0]     mc_bid = '0;
+  logic [1:0]     mc_bresp = '0;
+  logic           mc_arvalid;
+  logic           mc_arready = 1'b1;
+  logic [6:0]     mc_arid;
+  logic [39:0]    mc_araddr;
+  logic [7:0]     mc_arlen;
+  logic [2:0]     mc_arsize;
+  logic [1:0]     mc_arburst;
+  logic [10:0]    mc_aruser;
+  logic           mc_rvalid = 1'b0;
+  logic           mc_rready;
+  logic [6:0]     mc_rid = '0;
+  logic [127:0]   mc_rdata = '0;
+  logic [1:0]     mc_rresp = '0;
+  logic           mc_rlast = 1'b0;
+  logic           key_load_valid = 1'b0;
+  logic           key_load_ready;
+  logic [1:0]     key_load_slot = '0;
+  logic [31:0]    key_load_data = '0;
+  logic           poison_req_valid = 1'b0;
+  logic           poison_req_ready;
+  logic [8:0]     poison_req_tensor = '0;
+  logic           poison_resp_valid;
+  logic           poison_resp_ready = 1'b0;
+  logic           poison_resp_poison;
+  logic           poison_resp_open;
+  logic [143:0]   scan_out;
+
+  mee u_dut (
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .key_clk            (key_clk),
+    .key_rst_n          (key_rst_n),
+    .scan_mode          (1'b0),
+    .scan_en            (1'b0),
+    .scan_in            (144'd0),
+    .scan_out           (scan_out),
+    .noc_awvalid        (noc_awvalid),
+    .noc_awready        (noc_awready),
+    .noc_awid           (noc_awid),
+    .noc_awaddr         (noc_awaddr),
+    .noc_awlen          (noc_awlen),
+    .noc_awsize         (noc_awsize),
+    .noc_awburst        (noc_awburst),
+    .noc_awuser         (noc_awuser),
+    .noc_wvalid         (noc_wvalid),
+    .noc_wready         (noc_wready),
+    .noc_wdata          (noc_wdata),
+    .noc_wstrb          (noc_wstrb),
+    .noc_wlast          (noc_wlast),
+    .noc_bvalid         (noc_bvalid),
+    .noc_bready         (noc_bready),
+    .noc_bid            (noc_bid),
+    .noc_bresp          (noc_bresp),
+    .noc_arvalid        (noc_arvalid),
+    .noc_arready        (noc_arready),
+    .noc_arid           (noc_arid),
+    .noc_araddr         (noc_araddr),
+    .noc_arlen          (noc_arlen),
+    .noc_arsize         (noc_arsize),
+    .noc_arburst        (noc_arburst),
+    .noc_aruser         (noc_aruser),
+    .noc_rvalid         (noc_rvalid),
+    .noc_rready         (noc_rready),
+    .noc_rid            (noc_rid),
+    .noc_rdata          (noc_rdata),
+    .noc_rresp          (noc_rresp),
+    .noc_rlast          (noc_rlast),
+    .mc_awvalid         (mc_awvalid),
+    .mc_awready         (mc_awready),
+    .mc_awid            (mc_awid),
+    .mc_awaddr          (mc_awaddr),
+    .mc_awlen           (mc_awlen),
+    .mc_awsize          (mc_awsize),
+    .mc_awburst         (mc_awburst),
+    .mc_awuser          (mc_awuser),
+    .mc_wvalid          (mc_wvalid),
+    .mc_wready          (mc_wready),
+    .mc_wdata           (mc_wdata),
+    .mc_wstrb           (mc_wstrb),
+    .mc_wlast           (mc_wlast),
+    .mc_bvalid          (mc_bvalid),
+    .mc_bready          (mc_bready),
+    .mc_bid             (mc_bid),
+    .mc_bresp           (mc_bresp),
+    .mc_arvalid         (mc_arvalid),
+    .mc_arready         (mc_arready),
+    .mc_arid            (mc_arid),
+    .mc_araddr          (mc_araddr),
+    .mc_arlen           (mc_arlen),
+    .mc_arsize          (mc_arsize),
+    .mc_arburst         (mc_arburst),
+    .mc_aruser          (mc_aruser),
+    .mc_rvalid          (mc_rvalid),
+    .mc_rready          (mc_rready),
+    .mc_rid             (mc_rid),
+    .mc_rdata           (mc_rdata),
+    .mc_rresp           (mc_rresp),
+    .mc_rlast           (mc_rlast),
+    .key_load_valid     (key_load_valid),
+    .key_load_ready     (key_load_ready),
+    .key_load_slot      (key_load_slot),
+    .key_load_data      (key_load_data),
+    .poison_req_valid   (poison_req_valid),
+    .poison_req_ready   (poison_req_ready),
+    .poison_req_tensor  (poison_req_tensor),
+    .poison_resp_valid  (poison_resp_valid),
+    .poison_resp_ready  (poison_resp_ready),
+    .poison_resp_poison (poison_resp_poison),
+    .poison_resp_open   (poison_resp_open)
+  );
+
+  // BOOKKEEPING
+  int errors = 0;
+  longint cycle = 0;
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    if (cycle > TIMEOUT_CYCLES) begin
+      $fatal(1, "timeout after %0d cycles", cycle);
+    end
+  end
+
+  task automatic fail(input string message);
+    errors++;
+    $error("%s", message);
+  endtask
+
+  // Handshake outputs must never be unknown once the first clock edges have passed the reset
+  // synchronizers, also while the resets are held.
+  always @(posedge core_clk) begin
+    if (cycle > 4 && $isunknown({noc_awready, noc_wready, noc_arready, noc_bvalid, noc_rvalid, mc_awvalid, mc_wvalid,
+                                 mc_arvalid, mc_bready, mc_rready, key_load_ready, poison_req_ready,
+                                 poison_resp_valid})) begin
+      fail("a handshake output is unknown");
+    end
+  end
+
+  // CONTROLLER MODEL
+  // Stores whole lines by line address and answers each AR one line at a time, late enough that
+  // the keystream is ready and the beat-to-plaintext latency can be measured.
+  logic [511:0] memory [logic [33:0]];
+  logic [46:0]  aw_queue [$];
+  logic [6:0]   b_queue [$];
+  logic [46:0]  ar_queue [$];
+  logic [511:0] write_line;
+  int           write_beat = 0;
+  int           read_beat = 0;
+  int           read_delay = 0;
+  int           lines_stored = 0;
+  longint       first_mc_r_cycle = -1;
+  logic [127:0] ciphertext [$];
+
+  always @(posedge core_clk) begin
+    if (mc_awvalid && mc_awready) begin
+      aw_queue.push_back({mc_awid, mc_awaddr});
+      if (mc_awlen != 8'd3 || mc_awsize != 3'd4 || mc_awburst != 2'd1 || mc_awuser != {SLOT, TENSOR}) begin
+        fail("controller AW has the wrong shape or user field");
+      end
+    end
+
+    if (mc_wvalid && mc_wready) begin
+      write_line[128 * write_beat +: 128] = mc_wdata;
+      ciphertext.push_back(mc_wdata);
+      if (mc_wstrb != 16'hffff) begin
+        fail("controller W beat without full strobes");
+      end
+      if (mc_wlast != (write_beat == 3)) begin
+        fail("controller WLAST out of place");
+      end
+      write_beat = (write_beat + 1) % 4;
+      if (write_beat == 0) begin
+        memory[aw_queue[0][39:6]] = write_line;
+        b_queue.push_back(aw_queue[0][46:40]);
+        void'(aw_queue.pop_front());
+        lines_stored++;
+      end
+    end
+
+    if (mc_bvalid && mc_bready) begin
+      mc_bvalid <= 1'b0;
+    end
+    if ((!mc_bvalid || mc_bready) && b_queue.size() != 0) begin
+      mc_bvalid <= 1'b1;
+      mc_bid <= b_queue.pop_front();
+      mc_bresp <= 2'd0;
+    end
+
+    if (mc_arvalid && mc_arready) begin
+      ar_queue.push_back({mc_arid, mc_araddr});
+    end
+
+    if (mc_rvalid && mc_rready) begin
+      if (first_mc_r_cycle < 0) begin
+        first_mc_r_cycle = cycle;
+      end
+      read_beat = read_beat + 1;
+      if (read_beat == 4) begin
+        read_beat = 0;
+        void'(ar_queue.pop_front());
+        read_delay = 0;
+      end
+    end
+    if (ar_queue.size() != 0 && read_delay < 40) begin
+      read_delay = read_delay + 1;
+    end
+    if (ar_queue.size() != 0 && read_delay >= 40) begin
+      if (!memory.exists(ar_queue[0][39:6])) begin
+        fail("controller read of a line that was never written");
+      end
+      mc_rvalid <= 1'b1;
+      mc_rid <= ar_queue[0][46:40];
+      mc_rdata <= memory[ar_queue[0][39:6]][128 * read_beat +: 128];
+      mc_rresp <= 2'd0;
+      mc_rlast <= read_beat == 3;
+    end else begin
+      mc_rvalid <= 1'b0;
+    end
+  end
+
+  // NOC RESPONSE MONITORS
+  logic         b_seen [256];
+  logic [1:0]   b_resp_of [256];
+  logic [127:0] r_data_of [256][4];
+  int           r_beats_of [256];
+  logic [1:0]   r_resp_of [256];
+  int           read_latency = -1;
+
+  initial begin
+    for (int id = 0; id < 256; id++) begin
+      b_seen[id] = 1'b0;
+      r_beats_of[id] = 0;
+      r_resp_of[id] = 2'd0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (noc_bvalid && noc_bready) begin
+      b_seen[noc_bid] = 1'b1;
+      b_resp_of[noc_bid] = noc_bresp;
+    end
+    if (noc_rvalid && noc_rready) begin
+      r_data_of[noc_rid][r_beats_of[noc_rid] % 4] = noc_rdata;
+      r_resp_of[noc_rid] = r_resp_of[noc_rid] | noc_rresp;
+      if (noc_rlast != (r_beats_of[noc_rid] % 4 == 3)) begin
+        fail($sformatf("RLAST out of place for ID %0d", noc_rid));
+      end
+      if (read_latency < 0) begin
+        read_latency = int'(cycle - first_mc_r_cycle);
+      end
+      r_beats_of[noc_rid] = r_beats_of[noc_rid] + 1;
+    end
+  end
+
+  // NOC DRIVERS
+  // Inputs change on the falling edge and handshakes are seen on the rising edge. A driver leaves
+  // its valid high, so that back-to-back transfers have no gap, and the caller lowers it.
+  task automatic send_aw(input logic [7:0] id, input logic [39:0] addr, input logic [7:0] len, input logic [11:0] user);
+    @(negedge core_clk);
+    noc_awvalid = 1'b1;
+    noc_awid = id;
+    noc_awaddr = addr;
+    noc_awlen = len;
+    noc_awsize = 3'd4;
+    noc_awburst = 2'd1;
+    noc_awuser = user;
+    do begin
+      @(posedge core_clk);
+    end while (!noc_awready);
+  endtask
+
+  task automatic send_w(input logic [127:0] data, input logic last);
+    @(negedge core_clk);
+    noc_wvalid = 1'b1;
+    noc_wdata = data;
+    noc_wstrb = 16'hffff;
+    noc_wlast = last;
+    do begin
+      @(posedge core_clk);
+    end while (!noc_wready);
+  endtask
+
+  task automatic send_ar(input logic [7:0] id, input logic [39:0] addr, input logic [10:0] user);
+    @(negedge core_clk);
+    noc_arvalid = 1'b1;
+    noc_arid = id;
+    noc_araddr = addr;
+    noc_arlen = 8'd3;
+    noc_arsize = 3'd4;
+    noc_arburst = 2'd1;
+    noc_aruser = user;
+    do begin
+      @(posedge core_clk);
+    end while (!noc_arready);
+  endtask
+
+  task automatic end_aw();
+    @(negedge core_clk);
+    noc_awvalid = 1'b0;
+  endtask
+
+  task automatic end_w();
+    @(negedge core_clk);
+    noc_wvalid = 1'b0;
+  endtask
+
+  task automatic end_ar();
+    @(negedge core_clk);
+    noc_arvalid = 1'b0;
+  endtask
+
+  task automatic wait_b(input logic [7:0] id, input logic [1:0] expected, input string what);
+    while (!b_seen[id]) begin
+      @(posedge core_clk);
+    end
+    if (b_resp_of[id] != expected) begin
+      fail($sformatf("%s: BRESP %0d, expected %0d", what, b_resp_of[id], expected));
+    end
+    b_seen[id] = 1'b0;
+  endtask
+
+  task automatic open_pass(input logic [7:0] id, input logic [1:0] operation, input int lines);
+    logic [39:0] address;
+    address = '0;
+    address[21:20] = operation;
+    address[19:6] = 14'(lines);
+    fork
+      begin
+        send_aw(id, address, 8'd0, {1'b1, SLOT, TENSOR});
+        end_aw();
+      end
+      begin
+        send_w('0, 1'b1);
+        end_w();
+      end
+    join
+    wait_b(id, 2'd0, "pass open");
+  endtask
+
+  task automatic query_poison(output logic poison, output logic open);
+    @(negedge core_clk);
+    poison_req_valid = 1'b1;
+    poison_req_tensor = TENSOR;
+    do begin
+      @(posedge core_clk);
+    end while (!poison_req_ready);
+    @(negedge core_clk);
+    poison_req_valid = 1'b0;
+    poison_resp_ready = 1'b1;
+    do begin
+      @(posedge core_clk);
+    end while (!poison_resp_valid);
+    poison = poison_resp_poison;
+    open = poison_resp_open;
+    @(negedge core_clk);
+    poison_resp_ready = 1'b0;
+  endtask
+
+  // KEY LOAD
+  task automatic load_key(input logic [127:0] key, input logic [1:0] slot);
+    for (int word = 0; word < 4; word++) begin
+      @(negedge key_clk);
+      key_load_valid = 1'b1;
+      key_load_slot = slot;
+      key_load_data = key[127 - 32 * word -: 32];
+      do begin
+        @(posedge key_clk);
+      end while (!key_load_ready);
+    end
+    @(negedge key_clk);
+    key_load_valid = 1'b0;
+    // The port reopens only once the install of this key is complete
+    @(posedge key_clk);
+    while (!key_load_ready) begin
+      @(posedge key_clk);
+    end
+  endtask
+
+  // TEST
+  logic [127:0] plaintext [LINES][4];
+  logic         poison;
+  logic         open;
+
+  initial begin
+    for (int line = 0; line < LINES; line++) begin
+      for (int beat = 0; beat < 4; beat++) begin
+        plaintext[line][beat] = {$urandom(), $urandom(), $urandom(), $urandom()};
+      end
+    end
+
+    repeat (10) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    key_rst_n = 1'b1;
+    while (!noc_awready) begin
+      @(posedge core_clk);
+    end
+    $display("ports open at cycle %0d", cycle);
+
+    load_key(128'h2b7e1516_28aed2a6_abf71588_09cf4f3c, SLOT);
+    @(posedge core_clk);
+    $display("key installed at cycle %0d", cycle);
+
+    // Write pass
+    open_pass(8'd200, 2'd0, LINES);
+    fork
+      begin
+        for (int line = 0; line < LINES; line++) begin
+          send_aw(8'(line), BASE + 40'(64 * line), 8'd3, {1'b0, SLOT, TENSOR});
+        end
+        end_aw();
+      end
+      begin
+        for (int line = 0; line < LINES; line++) begin
+          for (int beat = 0; beat < 4; beat++) begin
+            send_w(plaintext[line][beat], beat == 3);
+          end
+        end
+        end_w();
+      end
+    join
+    for (int line = 0; line < LINES; line++) begin
+      wait_b(8'(line), 2'd0, $sformatf("write line %0d", line));
+    end
+    $display("write pass done at cycle %0d, %0d lines stored", cycle, lines_stored);
+
+    for (int line = 0; line < LINES; line++) begin
+      for (int beat = 0; beat < 4; beat++) begin
+        if (memory[BASE[39:6] + 34'(line)][128 * beat +: 128] == plaintext[line][beat]) begin
+          fail($sformatf("line %0d beat %0d reached the controller as plaintext", line, beat));
+        end
+      end
+    end
+
+    query_poison(poison, open);
+    if (!poison || open) begin
+      fail($sformatf("after the write pass: poison %0d open %0d, expected 1 and 0", poison, open));
+    end
+
+    // A plusarg flips one stored ciphertext bit, to show that the checks below catch it
+    if ($test$plusargs("corrupt")) begin
+      memory[BASE[39:6] + 34'd2][77] = !memory[BASE[39:6] + 34'd2][77];
+    end
+
+    // Read pass
+    open_pass(8'd201, 2'd1, LINES);
+    for (int line = 0; line < LINES; line++) begin
+      send_ar(8'(16 + line), BASE + 40'(64 * line), {SLOT, TENSOR});
+    end
+    end_ar();
+    for (int line = 0; line < LINES; line++) begin
+      while (r_beats_of[16 + line] < 4) begin
+        @(posedge core_clk);
+      end
+      if (r_resp_of[16 + line] != 2'd0) begin
+        fail($sformatf("read line %0d: RRESP %0d", line, r_resp_of[16 + line]));
+      end
+      for (int beat = 0; beat < 4; beat++) begin
+        if (r_data_of[16 + line][beat] != plaintext[line][beat]) begin
+          fail($sformatf("read line %0d beat %0d: %h, expected %h", line, beat,
+                         r_data_of[16 + line][beat], plaintext[line][beat]));
+        end
+      end
+    end
+    $display("read pass done at cycle %0d, controller beat to plaintext %0d cycles", cycle, read_latency);
+    if (read_latency != 6) begin
+      fail($sformatf("controller beat to plaintext took %0d cycles, expected 6", read_latency));
+    end
+
+    // The pass closes when its last result is folded, a little after the last read beat
+    repeat (40) @(posedge core_clk);
+    query_poison(poison, open);
+    if (poison || open) begin
+      fail($sformatf("after the read pass: poison %0d open %0d, expected 0 and 0", poison, open));
+    end
+
+    if (errors == 0) begin
+      $display("PASS mee_top_smoke_tb at cycle %0d", cycle);
+    end else begin
+      $fatal(1, "FAIL mee_top_smoke_tb with %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
