@@ -8,6 +8,7 @@ module mee_reset_sync (
 
   logic stage1_n;
   logic stage2_n;
+  logic scan_mode_n;
 
   // Stage 1 clears and stage 2 sets while the pin is low, so no inverter sits between them
   DFFASRHQNx1_ASAP7_75t_R u_stage1 (
@@ -26,7 +27,20 @@ module mee_reset_sync (
     .QN     (stage2_n)
   );
 
-  // Scan bypass: the tester drives the reset straight from the pin
-  assign rst_n_sync = scan_mode ? rst_n_pin : stage2_n;
+  // SCAN BYPASS
+  // Built from cells so that synthesis cannot add the consensus term (pin AND stage 2),
+  // which would let the raw pin reach every register in functional mode.
+  INVx1_ASAP7_75t_R u_scan_mode_inv (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  OA22x2_ASAP7_75t_R u_bypass (
+    .A1 (rst_n_pin),
+    .A2 (scan_mode_n),
+    .B1 (stage2_n),
+    .B2 (scan_mode),
+    .Y  (rst_n_sync)
+  );
 
 endmodule
