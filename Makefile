@@ -1,0 +1,150 @@
+BUILD := build
+THREADS := 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LEVELS := mee_slice mee
+
+.PHONY: all rtl-lint model vectors-check model-test synth-slice synth-top equiv-slice equiv-top \
+	signoff-early signoff signoff-slice signoff-top ci ci-signoff test FORCE
+.DELETE_ON_ERROR:
+
+all: synth-slice synth-top
+
+# SOURCES
+RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
+RTL_SLICE := $(sort $(wildcard rtl/slice/*.sv))
+RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
+RTL_mee_slice := $(RTL_COMMON) $(RTL_SLICE)
+RTL_mee := $(RTL_COMMON) $(RTL_TOP) $(RTL_SLICE)
+
+include tools/tools.mk
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates. Its stamp holds
+# the inputs' sha256 sums and settings, and is rewritten only when they differ.
+# $(1) stamp, $(2) input files, $(3) settings
+define stamp_rule
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FORCE:
+
+# CHECKS OF THE SOURCES
+rtl-lint:
+	$(call lint_rtl,mee_slice)
+	$(call lint_rtl,mee)
+
+model:
+	$(MAKE) -C models
+
+vectors-check:
+	python3 model/gen_vectors.py --check
+
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+# SYNTHESIS
+# Each level is synthesized with its functional constraints. The top holds the slices as black
+# boxes.
+define synthesis_rules
+$(call stamp_rule,$(BUILD)/$(1)/synth/inputs.sha256,$(RTL_$(1)) constraints/$(1)_func.sdc constraints/$(1)_interface.sdc tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS))
+
+$(BUILD)/$(1)/synth/done: $(BUILD)/$(1)/synth/inputs.sha256
+	$$(call synthesize,$(1))
+	@touch $$@
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/done
+	@test -f $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+
+synth-slice: $(BUILD)/mee_slice/synth/mee_slice.v
+synth-top: $(BUILD)/mee/synth/mee.v
+
+# LAYOUT STAGES
+# flow/flow.mk holds the layout's stage rules. Each stage runs from the repository root with
+# these variables in its environment, which $(call stage_env,LEVEL) spells out:
+#   LEVEL         mee_slice or mee
+#   BUILD_DIR     $(BUILD)/LEVEL, where every stage reads and writes its database and DEF
+#   NETLIST       $(BUILD)/LEVEL/synth/LEVEL.v, the synthesized netlist
+#   SDC           constraints/LEVEL_layout.sdc: functional clocks with scan_en free, so that
+#                 repair sees the shift paths too
+#   MODE_SDCS     constraints/LEVEL_func.sdc and constraints/LEVEL_shift.sdc, the sign-off modes
+#   BLOCK_DIR     $(BUILD)/mee_slice, the slice's abstract and timing views for the top
+#   FLOW_HOME     the installed flow scripts, whose asap7 platform gives the kit's views
+#   PLATFORM_DIR  $(FLOW_HOME)/platforms/asap7
+#   THREADS       threads of each tool run
+# The stage files that the targets below take are $(BUILD)/LEVEL/3_place.def after global
+# placement and its repair, and $(BUILD)/LEVEL/6_final.def and 6_final.gds at the end.
+stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+	SDC=constraints/$(1)_layout.sdc MODE_SDCS="constraints/$(1)_func.sdc constraints/$(1)_shift.sdc" \
+	BLOCK_DIR=$(BUILD)/mee_slice FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+
+include flow/flow.mk
+
+# NETLISTS OF LAYOUTS
+# Written from a stage's DEF with the views that the layout read
+LEF_DIR := $(PLATFORM_DIR)/lef
+CELL_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LEF_FILES_mee_slice := $(CELL_LEFS) $(LEF_DIR)/fakeram_32x46.lef $(LEF_DIR)/fakeram7_128x64.lef
+LEF_FILES_mee := $(CELL_LEFS) $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram_256x128.lef \
+	$(BUILD)/mee_slice/mee_slice.lef
+
+$(BUILD)/mee_slice/3_place.v: $(BUILD)/mee_slice/3_place.def
+	$(call def_netlist,mee_slice,$<,$@)
+
+# EQUIVALENCE
+# The slice's placed netlist (scan stitched) and the top's synthesized netlist, each against
+# its RTL. A check reruns only when its netlist, RTL or job changes.
+
+EQUIV_NETLIST_mee_slice := $(BUILD)/mee_slice/3_place.v
+EQUIV_NETLIST_mee := $(BUILD)/mee/synth/mee.v
+
+define equivalence_rules
+$(call stamp_rule,$(BUILD)/$(1)/equiv.sha256,$(EQUIV_NETLIST_$(1)) $(RTL_$(1)) tools/eqcheck/$(1).yml.in tools/eqcheck/remove_port.py tools/tools.mk,$(TOOL_VERSIONS))
+
+$(BUILD)/$(1)/equiv.pass: $(BUILD)/$(1)/equiv.sha256 $(BUILD)/$(1)/synth/done
+	$$(call equivalence,$(1),$(EQUIV_NETLIST_$(1)),$(BUILD)/$(1)/equiv)
+	@touch $$@
+endef
+$(BUILD)/mee_slice/equiv.sha256: $(EQUIV_NETLIST_mee_slice)
+$(BUILD)/mee/equiv.sha256: $(EQUIV_NETLIST_mee)
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
+
+equiv-slice: $(BUILD)/mee_slice/equiv.pass
+equiv-top: $(BUILD)/mee/equiv.pass
+
+# SIGN-OFF
+# Early runs hold each level's constraints to its limits before routing: the slice on its
+# placed DEF, the top on its synthesized netlist.
+# The top's run times the slices by their views of the placed slice.
+SLICE_EARLY_VIEWS := $(BUILD)/mee_slice/mee_slice.lef $(BUILD)/mee_slice/mee_slice_ss.lib \
+	$(BUILD)/mee_slice/mee_slice_tt.lib $(BUILD)/mee_slice/mee_slice_ff.lib
+
+signoff-early: $(BUILD)/mee_slice/3_place.def $(BUILD)/mee/synth/mee.v $(SLICE_EARLY_VIEWS)
+	signoff run signoff/mee_slice.toml --early $(BUILD)/mee_slice/3_place.def
+	signoff run signoff/mee.toml --early $(BUILD)/mee/synth/mee.v -D slice_views=$(BUILD)/mee_slice
+
+# The whole run of every level, from a clean checkout to GDS. The slice is signed off first,
+# because the top's run needs the slice's pass on the same GDS and RTL.
+signoff-slice: $(BUILD)/mee_slice/6_final.def $(BUILD)/mee_slice/6_final.gds
+	signoff run signoff/mee_slice.toml
+
+signoff-top: signoff-slice $(BUILD)/mee/6_final.def $(BUILD)/mee/6_final.gds
+	signoff run signoff/mee.toml -D slice_views=$(BUILD)/mee_slice
+
+# The project's own checks of what the command does not judge
+signoff: signoff-top $(foreach level,$(LEVELS),check-floorplan-$(level) scan-shift-$(level))
+
+# CI
+ci-signoff:
+	signoff run signoff/mee.toml --only lock,design,bench
+	signoff run signoff/mee_slice.toml --only lock,design,bench
+
+# The slice's flow runs through placement, whose netlist is proved against the RTL
+ci: ci-signoff model-test vectors-check place-slice equiv-slice signoff-early check-floorplan-mee_slice
+
+test: ci

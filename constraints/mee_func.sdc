@@ -1,0 +1,19 @@
+# CLOCKS
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name key_clk -period 5000 [get_ports key_clk]
+set_clock_uncertainty -setup 30 [get_clocks {core_clk key_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk key_clk}]
+
+# MODE
+# Functional mode: the reset synchronizers are in use and no chain is bypassed
+set_case_analysis 0 [get_ports scan_mode]
+# Functional mode: every scan flop loads its D input and clock gates follow their enables
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+# Neighbouring blocks drive every input through a BUFx4 and load every output with 4 fF
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# DERATES, BUDGETS AND EXCEPTIONS OF EVERY MODE
+source constraints/mee_interface.sdc
