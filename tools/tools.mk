@@ -84,3 +84,10 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 quoted_list = $(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))
+
+# SIMULATION OF A FILE LIST
+# $(1) folder, $(2) file list in it, $(3) top module; the log stays in the folder
+define simulate_file_list
+	cd $(1) && $(SIM) sim -f $(2) --top $(3) > sim.log 2>&1; \
+	  status=$$?; tail -n 5 sim.log; exit $$status
+endef
