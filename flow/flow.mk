@@ -107,8 +107,7 @@ scan-shift-$(1): $(BUILD)/$(1)/3_place.v $(if $(filter mee,$(1)),$(BUILD)/mee_sl
 	python3 scripts/scan_shift.py --level $(1) --netlist $(BUILD)/$(1)/3_place.v \
 	  --chains $(BUILD)/$(1)/reports/scan_chains.txt $(SCAN_BLOCK_$(1)) --platform $(PLATFORM_DIR) \
 	  --macro-models $(SCAN_MODELS_$(1)) --out $(BUILD)/$(1)/scan_shift
-	cd $(BUILD)/$(1)/scan_shift && $(SIM) sim -f files.f --top scan_shift_tb > sim.log 2>&1; \
-	  status=$$$$?; tail -n 5 sim.log; exit $$$$status
+	$$(call simulate_file_list,$(BUILD)/$(1)/scan_shift,files.f,scan_shift_tb)
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_rules,$(level))))
 

@@ -23,9 +23,9 @@ set pin_spacing_tracks 2
 set grid_top_layer M9
 
 # SCAN
-set scan_chains 16
+set scan_chains 24
 set scan_chain_max_length 400
-set key_scan_chain 15                    ;# the key_clk flops, kept apart
+set key_scan_chain 23                    ;# the key_clk flops, kept apart
 
 # PLACEMENT
 set signal_layers M2-M7
