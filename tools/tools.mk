@@ -91,3 +91,10 @@ define simulate_file_list
 	cd $(1) && $(SIM) sim -f $(2) --top $(3) > sim.log 2>&1; \
 	  status=$$?; tail -n 5 sim.log; exit $$status
 endef
+
+# SIMULATION OF A NETLIST FILE LIST
+# $(1) folder, $(2) file list in it, $(3) top module; cells without their timing
+define simulate_netlist_list
+	cd $(1) && $(SIM) sim -f $(2) -nospecify --top $(3) > sim.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|PASS|xcheck)' sim.log | tail -n 22; exit $$status
+endef
