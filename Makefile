@@ -84,6 +84,7 @@ stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/$(1).
 	BLOCK_DIR=$(BUILD)/mee_slice FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
 include flow/flow.mk
+include flow/backend.mk
 
 # NETLISTS OF LAYOUTS
 # Written from a stage's DEF with the views that the layout read
