@@ -84,7 +84,6 @@ stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/$(1).
 	BLOCK_DIR=$(BUILD)/mee_slice FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
 include flow/flow.mk
-include flow/backend.mk
 
 # NETLISTS OF LAYOUTS
 # Written from a stage's DEF with the views that the layout read
@@ -93,6 +92,9 @@ CELL_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/
 LEF_FILES_mee_slice := $(CELL_LEFS) $(LEF_DIR)/fakeram_32x46.lef $(LEF_DIR)/fakeram7_128x64.lef
 LEF_FILES_mee := $(CELL_LEFS) $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram_256x128.lef \
 	$(BUILD)/mee_slice/mee_slice.lef
+
+# The stages after placement expand the view lists above when they are read
+include flow/backend.mk
 
 $(BUILD)/mee_slice/3_place.v: $(BUILD)/mee_slice/3_place.def
 	$(call def_netlist,mee_slice,$<,$@)

@@ -39,7 +39,7 @@ set slice_aspect_tolerance 0.05
 set top_aspect_range {1.8 2.5}
 set slice_channel_max 10.0
 set slice_chains 32
-set top_chains 16
+set top_chains 24
 set chain_length_max 400
 
 lassign [core_box] core_lx core_ly core_ux core_uy

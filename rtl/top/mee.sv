@@ -6,8 +6,8 @@ module mee (
   input  logic           key_rst_n,
   input  logic           scan_mode,
   input  logic           scan_en,
-  input  logic [143:0]   scan_in,
-  output logic [143:0]   scan_out,
+  input  logic [151:0]   scan_in,      // top chains [23:0], then 32 a slice
+  output logic [151:0]   scan_out,
 
   // NOC WRITE
   input  logic           noc_awvalid,
@@ -121,7 +121,7 @@ module mee (
   end
 
   assign test_en = scan_en | scan_mode;
-  assign scan_out[15:0] = '0;
+  assign scan_out[23:0] = '0;
 
   // SLICE SIGNALS
   logic [3:0]        rq_valid;
@@ -172,6 +172,8 @@ module mee (
   logic        cfg_write_valid;
   logic [8:0]  cfg_write_tensor;
   logic [63:0] cfg_write_data;
+  logic        int_update_valid;
+  logic [8:0]  int_update_tensor;
   logic        int_write_valid;
   logic [8:0]  int_write_tensor;
   logic [63:0] int_write_data;
@@ -204,6 +206,8 @@ module mee (
     .cfg_write_valid    (cfg_write_valid),
     .cfg_write_tensor   (cfg_write_tensor),
     .cfg_write_data     (cfg_write_data),
+    .int_update_valid   (int_update_valid),
+    .int_update_tensor  (int_update_tensor),
     .int_write_valid    (int_write_valid),
     .int_write_tensor   (int_write_tensor),
     .int_write_data     (int_write_data),
@@ -398,8 +402,9 @@ module mee (
     .cfg_write_data     (cfg_write_data),
     .int_pending_valid  (int_pending_valid),
     .int_pending_tensor (int_pending_tensor),
-    .int_closing_write  (int_closing_write),
+    .int_write_valid    (int_write_valid),
     .int_write_tensor   (int_write_tensor),
+    .int_closing_write  (int_closing_write),
     .tag_force_valid    (tag_force_valid),
     .tag_force_slice    (tag_force_slice),
     .tag_choice_valid   (tag_choice_valid),
@@ -461,12 +466,31 @@ module mee (
 
   assign drained = request_idle & none_allocated;
 
+  // SLICE STATUS
+  // The read path's beat decision takes keystream-ready, and both paths take hash-busy, through
+  // one register here, so that they start from flops beside the datapaths and not from slice pins
+  // up to 400 um away. The write path keeps its own registered copy for its head line. A line's
+  // first beat may therefore go one cycle later after its keystream is ready, and a slice can
+  // receive one beat more after raising hash_busy, which the margin of that flag covers.
+  logic [3:0][31:0] line_ready;
+  logic [3:0]       hash_busy_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      line_ready <= '0;
+      hash_busy_q <= '0;
+    end else begin
+      line_ready <= ks_ready & allocated;
+      hash_busy_q <= hash_busy;
+    end
+  end
+
   // READ DATAPATH
   logic [4:0]   read_send_tag;
   logic [1:0]   read_send_block;
   logic [127:0] read_send_data;
   logic [3:0]   read_send_side;
-  logic [3:0]   read_slice_busy;
+  logic [3:0]   read_slice_offer;
   logic [3:0]   read_slice_claim;
   logic         mc_rready_q;
   logic         noc_rvalid_q;
@@ -475,47 +499,46 @@ module mee (
     .RERR_DEPTH (3),
     .R_DEPTH    (5)
   ) u_read_path (
-    .clk          (core_clk),
-    .rst_n        (core_reset_n),
-    .test_en      (test_en),
-    .enable       (!init_busy),
-    .mc_rvalid    (mc_rvalid),
-    .mc_rready    (mc_rready_q),
-    .mc_rid       (mc_rid),
-    .mc_rdata     (mc_rdata),
-    .mc_rresp     (mc_rresp),
-    .allocated    (allocated),
-    .ks_ready     (ks_ready),
-    .xf_ready     (xf_ready),
-    .hash_busy    (hash_busy),
-    .send_tag     (read_send_tag),
-    .send_block   (read_send_block),
-    .send_data    (read_send_data),
-    .send_side    (read_send_side),
-    .slice_busy   (read_slice_busy),
-    .slice_claim  (read_slice_claim),
-    .rerr_push    (rerr_push),
-    .rerr_push_id (rerr_push_id),
+    .clk           (core_clk),
+    .rst_n         (core_reset_n),
+    .test_en       (test_en),
+    .enable        (!init_busy),
+    .mc_rvalid     (mc_rvalid),
+    .mc_rready     (mc_rready_q),
+    .mc_rid        (mc_rid),
+    .mc_rdata      (mc_rdata),
+    .mc_rresp      (mc_rresp),
+    .allocated     (allocated),
+    .line_ready    (line_ready),
+    .xf_ready      (xf_ready),
+    .hash_busy     (hash_busy_q),
+    .send_tag      (read_send_tag),
+    .send_block    (read_send_block),
+    .send_data     (read_send_data),
+    .send_side     (read_send_side),
+    .slice_offer   (read_slice_offer),
+    .slice_claim   (read_slice_claim),
+    .rerr_push     (rerr_push),
+    .rerr_push_id  (rerr_push_id),
     .rerr_push_len (rerr_push_len),
-    .rerr_count   (rerr_count),
-    .xo_valid     (xo_valid),
-    .xo_side      (xo_side),
-    .xo_block     (xo_block),
-    .xo_data      (xo_data),
-    .xo_noc_id    (xo_noc_id),
-    .noc_rvalid   (noc_rvalid_q),
-    .noc_rready   (noc_rready),
-    .noc_rid      (noc_rid),
-    .noc_rdata    (noc_rdata),
-    .noc_rresp    (noc_rresp),
-    .noc_rlast    (noc_rlast),
-    .r_done_valid (r_done_valid),
-    .r_done_id    (r_done_id)
+    .rerr_count    (rerr_count),
+    .xo_valid      (xo_valid),
+    .xo_side       (xo_side),
+    .xo_block      (xo_block),
+    .xo_data       (xo_data),
+    .xo_noc_id     (xo_noc_id),
+    .noc_rvalid    (noc_rvalid_q),
+    .noc_rready    (noc_rready),
+    .noc_rid       (noc_rid),
+    .noc_rdata     (noc_rdata),
+    .noc_rresp     (noc_rresp),
+    .noc_rlast     (noc_rlast),
+    .r_done_valid  (r_done_valid),
+    .r_done_id     (r_done_id)
   );
 
   // WRITE DATAPATH
-  logic         write_send_valid;
-  logic [1:0]   write_send_slice;
+  logic [3:0]   write_slice_offer;
   logic [4:0]   write_send_tag;
   logic [1:0]   write_send_block;
   logic [127:0] write_send_data;
@@ -545,10 +568,9 @@ module mee (
     .w_last           (w_last),
     .ks_ready         (ks_ready),
     .xf_ready         (xf_ready),
-    .hash_busy        (hash_busy),
+    .hash_busy        (hash_busy_q),
     .read_slice_claim (read_slice_claim),
-    .send_valid       (write_send_valid),
-    .send_slice       (write_send_slice),
+    .slice_offer      (write_slice_offer),
     .send_tag         (write_send_tag),
     .send_block       (write_send_block),
     .send_data        (write_send_data),
@@ -568,18 +590,19 @@ module mee (
   );
 
   // SLICE DATA BEATS
-  // The write path never sends to a slice that a read beat is waiting for.
+  // The write path never offers a beat to a slice that a read beat is waiting for, so the data
+  // select follows that registered claim and only the valid depends on the send decision. The
+  // valid takes the slice's own xf_ready last, so that gate can sit beside the slice.
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
-      if (read_slice_busy[slice]) begin
-        xf_valid[slice] = 1'b1;
+      xf_valid[slice] = xf_ready[slice] & (read_slice_offer[slice] | write_slice_offer[slice]);
+      if (read_slice_claim[slice]) begin
         xf_tag[slice] = read_send_tag;
         xf_block[slice] = read_send_block;
         xf_data[slice] = read_send_data;
         xf_bad[slice] = 1'b0;
         xf_side[slice] = read_send_side;
       end else begin
-        xf_valid[slice] = write_send_valid & (write_send_slice == 2'(slice));
         xf_tag[slice] = write_send_tag;
         xf_block[slice] = write_send_block;
         xf_data[slice] = write_send_data;
@@ -643,35 +666,37 @@ module mee (
   mee_integrity #(
     .B_CAPACITY (8)
   ) u_integrity (
-    .clk              (core_clk),
-    .rst_n            (core_reset_n),
-    .test_en          (test_en),
-    .init_busy        (init_busy),
-    .init_row         (init_row),
-    .res_valid        (res_valid),
-    .res_ready        (res_ready),
-    .res_fold         (res_fold),
-    .res_b            (res_b),
-    .res_error        (res_error),
-    .res_tensor       (res_tensor),
-    .res_noc_id       (res_noc_id),
-    .res_value        (res_value),
-    .int_read_valid   (int_read_valid),
-    .int_read_tensor  (int_read_tensor),
-    .int_read_grant   (int_read_grant),
-    .int_entry        (int_entry),
-    .int_entry_open   (int_entry_open),
-    .int_entry_last   (int_entry_last),
-    .int_write_valid  (int_write_valid),
-    .int_write_tensor (int_write_tensor),
-    .int_write_data   (int_write_data),
-    .pending_valid    (int_pending_valid),
-    .pending_tensor   (int_pending_tensor),
-    .closing_write    (int_closing_write),
-    .b_push           (int_b_push),
-    .b_push_id        (int_b_id),
-    .b_push_error     (int_b_error),
-    .b_count          (int_b_count)
+    .clk               (core_clk),
+    .rst_n             (core_reset_n),
+    .test_en           (test_en),
+    .init_busy         (init_busy),
+    .init_row          (init_row),
+    .res_valid         (res_valid),
+    .res_ready         (res_ready),
+    .res_fold          (res_fold),
+    .res_b             (res_b),
+    .res_error         (res_error),
+    .res_tensor        (res_tensor),
+    .res_noc_id        (res_noc_id),
+    .res_value         (res_value),
+    .int_read_valid    (int_read_valid),
+    .int_read_tensor   (int_read_tensor),
+    .int_read_grant    (int_read_grant),
+    .int_entry         (int_entry),
+    .int_entry_open    (int_entry_open),
+    .int_entry_last    (int_entry_last),
+    .int_update_valid  (int_update_valid),
+    .int_update_tensor (int_update_tensor),
+    .int_write_valid   (int_write_valid),
+    .int_write_tensor  (int_write_tensor),
+    .int_write_data    (int_write_data),
+    .pending_valid     (int_pending_valid),
+    .pending_tensor    (int_pending_tensor),
+    .closing_write     (int_closing_write),
+    .b_push            (int_b_push),
+    .b_push_id         (int_b_id),
+    .b_push_error      (int_b_error),
+    .b_count           (int_b_count)
   );
 
   // WRITE RESPONSES
@@ -743,8 +768,8 @@ module mee (
     .core_rst_n (slice_reset_n),
     .scan_mode  (scan_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[47:16]),
-    .scan_out   (scan_out[47:16]),
+    .scan_in    (scan_in[55:24]),
+    .scan_out   (scan_out[55:24]),
     .rq_valid   (rq_valid[0]),
     .rq_tag     (rq_tag),
     .rq_kind    (rq_kind),
@@ -794,8 +819,8 @@ module mee (
     .core_rst_n (slice_reset_n),
     .scan_mode  (scan_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[79:48]),
-    .scan_out   (scan_out[79:48]),
+    .scan_in    (scan_in[87:56]),
+    .scan_out   (scan_out[87:56]),
     .rq_valid   (rq_valid[1]),
     .rq_tag     (rq_tag),
     .rq_kind    (rq_kind),
@@ -845,8 +870,8 @@ module mee (
     .core_rst_n (slice_reset_n),
     .scan_mode  (scan_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[111:80]),
-    .scan_out   (scan_out[111:80]),
+    .scan_in    (scan_in[119:88]),
+    .scan_out   (scan_out[119:88]),
     .rq_valid   (rq_valid[2]),
     .rq_tag     (rq_tag),
     .rq_kind    (rq_kind),
@@ -896,8 +921,8 @@ module mee (
     .core_rst_n (slice_reset_n),
     .scan_mode  (scan_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[143:112]),
-    .scan_out   (scan_out[143:112]),
+    .scan_in    (scan_in[151:120]),
+    .scan_out   (scan_out[151:120]),
     .rq_valid   (rq_valid[3]),
     .rq_tag     (rq_tag),
     .rq_kind    (rq_kind),

@@ -45,6 +45,8 @@ module mee_b_merge #(
     .out_valid (int_valid),
     .out_ready (int_ready),
     .out_data  ({int_id, int_error}),
+    .load      (),
+    .load_data (),
     .count     (int_count)
   );
 
@@ -86,6 +88,8 @@ module mee_b_merge #(
     .out_valid (noc_bvalid),
     .out_ready (noc_bready),
     .out_data  ({noc_bid, noc_bresp}),
+    .load      (),
+    .load_data (),
     .count     (out_count)
   );
 

@@ -52,6 +52,8 @@ module mee_controller_port #(
     .out_valid (mc_awvalid),
     .out_ready (mc_awready),
     .out_data  ({mc_awid, aw_line, mc_awuser}),
+    .load      (),
+    .load_data (),
     .count     (mcaw_count)
   );
 
@@ -68,6 +70,8 @@ module mee_controller_port #(
     .out_valid (mc_arvalid),
     .out_ready (mc_arready),
     .out_data  ({mc_arid, ar_line, mc_aruser}),
+    .load      (),
+    .load_data (),
     .count     (mcar_count)
   );
 

@@ -12,6 +12,8 @@ module mee_fifo #(
   output logic                   out_valid,
   input  logic                   out_ready,
   output logic [WIDTH-1:0]       out_data,
+  output logic                   load,          // the output register takes load_data at this edge
+  output logic [WIDTH-1:0]       load_data,
   output logic [COUNT_WIDTH-1:0] count
 );
 
@@ -92,15 +94,18 @@ module mee_fifo #(
   end
 
   // OUTPUT REGISTER
+  assign load = out_load & (stored_any | push);
+  assign load_data = stored_any ? head_data : push_data;
+
   mee_clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (out_load & (stored_any | push)),
+    .enable    (load),
     .test_en   (test_en),
     .gated_clk (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_data <= stored_any ? head_data : push_data;
+    out_data <= load_data;
   end
 
   // CHECKS

@@ -23,10 +23,12 @@ module mee_integrity #(
   input  logic [63:0]      int_entry,
   input  logic             int_entry_open,
   input  logic             int_entry_last,
-  output logic             int_write_valid,
+  output logic             int_update_valid,  // update of stage 3, queued in the next cycle
+  output logic [8:0]       int_update_tensor,
+  output logic             int_write_valid,   // update register, queued now
   output logic [8:0]       int_write_tensor,
   output logic [63:0]      int_write_data,
-  output logic             pending_valid,     // update read but not yet queued
+  output logic             pending_valid,     // update in stage 2 or 3
   output logic [8:0]       pending_tensor,
   output logic             closing_write,     // the update being queued closes a write pass
 
@@ -36,8 +38,8 @@ module mee_integrity #(
   input  logic [3:0]       b_count
 );
 
+  // A result that is not folded is kept with a zero value, so the fold is a plain XOR
   typedef struct packed {
-    logic        fold;
     logic        b;
     logic        error;
     logic [8:0]  tensor;
@@ -120,15 +122,16 @@ module mee_integrity #(
     .gated_clk (result_clk)
   );
 
+  // A slice holds res_valid until res_ready, so the registered grant alone selects the data and
+  // the late res_valid reaches only the valid bit and the clock gate.
   always_ff @(posedge result_clk) begin
     for (int slice = 0; slice < 4; slice++) begin
-      if (taken[slice]) begin
-        result.fold <= res_fold[slice];
+      if (grant[slice]) begin
         result.b <= res_b[slice];
         result.error <= res_error[slice];
         result.tensor <= res_tensor[slice];
         result.id <= res_noc_id[slice];
-        result.value <= res_value[slice];
+        result.value <= res_fold[slice] ? res_value[slice] : 64'd0;
       end
     end
   end
@@ -165,11 +168,97 @@ module mee_integrity #(
   assign pending_valid = stage2_valid | stage3_valid;
   assign pending_tensor = update.tensor;
 
+  // UPDATE
+  // The tensor entry comes from the west edge and the MAC entry from the east edge. The fold and
+  // its compare with the reference are formed as the MAC entry is registered, so the two halves
+  // of the update meet only in a few one-bit selects.
+  logic [13:0]  lines;
+  logic         in_pass;
+  logic         closing;
+  logic         write_mode;
+  logic [63:0]  fold;                   // running fold with this result
+  logic [63:0]  reference;
+  logic         mismatch;               // fold differs from the reference
+  logic [47:0]  version_next;
+  logic [47:0]  version;
+  logic         poison;
+  logic [127:0] mac_next;
+
+  assign lines = int_entry[15:2];
+  assign write_mode = int_entry[1];
+  assign in_pass = int_entry_open;
+  assign closing = int_entry_last;
+  assign version_next = int_entry[63:16] + 48'd1;
+  assign version = (closing & write_mode) ? version_next : int_entry[63:16];
+  assign poison = (closing & !write_mode) ? mismatch : int_entry[0];
+
+  // The fold is cleared when a pass closes, so every pass starts from zero without a write at its open.
+  always_comb begin
+    if (!closing) begin
+      mac_next = {reference, fold};
+    end else if (write_mode) begin
+      mac_next = {fold, 64'd0};
+    end else begin
+      mac_next = {reference, 64'd0};
+    end
+  end
+
+  assign int_update_valid = stage3_valid & in_pass;
+  assign int_update_tensor = update.tensor;
+
+  // UPDATE REGISTER
+  // The update is computed beside the MAC table at the east edge and the tensor table stands at
+  // the west edge, so the update is registered here and queued into the table write register
+  // from this register one cycle later. The write response is pushed in that same cycle, so
+  // every B that waits for an update leaves one cycle later than it would without this stage,
+  // and still never before its update stands in the table write register.
+  logic         queued_valid;
+  logic         queued_result;
+  logic [8:0]   queued_tensor;
+  logic [63:0]  queued_entry;
+  logic [127:0] queued_mac;
+  logic         queued_closing;
+  logic         queued_b;
+  logic [7:0]   queued_id;
+  logic         queued_error;
+  logic         queued_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued_valid <= 1'b0;
+      queued_result <= 1'b0;
+    end else begin
+      queued_valid <= int_update_valid;
+      queued_result <= stage3_valid;
+    end
+  end
+
+  mee_clock_gate u_queued_gate (
+    .clk       (clk),
+    .enable    (stage3_valid),
+    .test_en   (test_en),
+    .gated_clk (queued_clk)
+  );
+
+  always_ff @(posedge queued_clk) begin
+    queued_tensor <= update.tensor;
+    queued_entry <= {version, lines - 14'd1, write_mode, poison};
+    queued_mac <= mac_next;
+    queued_closing <= closing & write_mode;
+    queued_b <= update.b;
+    queued_id <= update.id;
+    queued_error <= update.error | !in_pass;
+  end
+
+  assign int_write_valid = queued_valid;
+  assign int_write_tensor = queued_tensor;
+  assign int_write_data = queued_entry;
+  assign closing_write = queued_valid & queued_closing;
+
   // MAC TABLE
-  // One write register serves both banks, because updates are at least two cycles apart.
+  // The MAC write takes its bank the cycle after it is queued, together with the tensor-table
+  // write, so the table's queued write keeps integrity reads off both macros of that bank.
   logic              mac_write_valid;
-  logic [8:0]        mac_write_tensor;
-  logic [127:0]      mac_write_data;
   logic [1:0]        mac_read_on;
   logic [1:0]        mac_enable;
   logic [1:0]        mac_write;
@@ -177,17 +266,25 @@ module mee_integrity #(
   logic [1:0][127:0] mac_wdata;
   logic [1:0][127:0] mac_rdata;
   logic              mac_bank;
-  logic [127:0]      mac_entry;
   logic              mac_forward;
+  logic [127:0]      mac_entry;
   logic              mac_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mac_write_valid <= 1'b0;
+    end else begin
+      mac_write_valid <= queued_valid;
+    end
+  end
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       mac_read_on[bank] = result_advance & (result.tensor[0] == 1'(bank));
-      mac_write[bank] = init_busy | (mac_write_valid & (mac_write_tensor[0] == 1'(bank)));
+      mac_write[bank] = init_busy | (mac_write_valid & (queued_tensor[0] == 1'(bank)));
       mac_enable[bank] = mac_write[bank] | mac_read_on[bank];
-      mac_addr[bank] = init_busy ? init_row : (mac_write[bank] ? mac_write_tensor[8:1] : result.tensor[8:1]);
-      mac_wdata[bank] = init_busy ? '0 : mac_write_data;
+      mac_addr[bank] = init_busy ? init_row : (mac_write[bank] ? queued_tensor[8:1] : result.tensor[8:1]);
+      mac_wdata[bank] = init_busy ? '0 : queued_mac;
     end
   end
 
@@ -209,12 +306,16 @@ module mee_integrity #(
     .rdata  (mac_rdata[1])
   );
 
-  // The update of the result ahead is queued in the cycle of this read and is still in its write
-  // register when the data returns, so it is forwarded. The match is registered to keep the
-  // compare off the wide data select.
+  // FORWARDING
+  // A result read two cycles after the one ahead finds that update in stage 3, and one read three
+  // cycles after finds it queued. Neither has reached the macros, and in both cases the update
+  // register still holds it when the data returns, because it is loaded again only at this
+  // result's own stage 3. The match is registered to keep the compare off the wide data select.
+  // The tensor table forwards its entry alike.
   always_ff @(posedge clk) begin
     mac_bank <= result.tensor[0];
-    mac_forward <= int_write_valid & (update.tensor == result.tensor);
+    mac_forward <= (int_update_valid & (update.tensor == result.tensor))
+                 | (queued_valid & (queued_tensor == result.tensor));
   end
 
   mee_clock_gate u_mac_gate (
@@ -224,72 +325,32 @@ module mee_integrity #(
     .gated_clk (mac_clk)
   );
 
+  // Each source is compared on its own and the select comes last, because the bank select
+  // fans out to every data bit and would otherwise stand in front of the compare.
+  logic [2:0] source_mismatch;
+
+  assign mac_entry = mac_forward ? queued_mac : mac_rdata[mac_bank];
+  assign source_mismatch[0] = (mac_rdata[0][63:0] ^ update.value) != mac_rdata[0][127:64];
+  assign source_mismatch[1] = (mac_rdata[1][63:0] ^ update.value) != mac_rdata[1][127:64];
+  assign source_mismatch[2] = (queued_mac[63:0] ^ update.value) != queued_mac[127:64];
+
   always_ff @(posedge mac_clk) begin
-    mac_entry <= mac_forward ? mac_write_data : mac_rdata[mac_bank];
-  end
-
-  // UPDATE
-  logic [13:0]  lines;
-  logic         in_pass;
-  logic         closing;
-  logic         write_mode;
-  logic [63:0]  fold;
-  logic [63:0]  reference;
-  logic [47:0]  version;
-  logic         poison;
-  logic [127:0] mac_next;
-
-  assign lines = int_entry[15:2];
-  assign write_mode = int_entry[1];
-  assign in_pass = int_entry_open;
-  assign closing = int_entry_last;
-  assign reference = mac_entry[127:64];
-  assign fold = mac_entry[63:0] ^ (update.fold ? update.value : 64'd0);
-  assign version = (closing & write_mode) ? int_entry[63:16] + 48'd1 : int_entry[63:16];
-  assign poison = (closing & !write_mode) ? (fold != reference) : int_entry[0];
-
-  // The fold is cleared when a pass closes, so every pass starts from zero without a write at its open.
-  always_comb begin
-    if (!closing) begin
-      mac_next = {reference, fold};
-    end else if (write_mode) begin
-      mac_next = {fold, 64'd0};
-    end else begin
-      mac_next = {reference, 64'd0};
-    end
-  end
-
-  assign int_write_valid = stage3_valid & in_pass;
-  assign closing_write = int_write_valid & closing & write_mode;
-  assign int_write_tensor = update.tensor;
-  assign int_write_data = {version, lines - 14'd1, write_mode, poison};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mac_write_valid <= 1'b0;
-    end else begin
-      mac_write_valid <= int_write_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (int_write_valid) begin
-      mac_write_tensor <= update.tensor;
-      mac_write_data <= mac_next;
-    end
+    reference <= mac_entry[127:64];
+    fold <= mac_entry[63:0] ^ update.value;
+    mismatch <= mac_forward ? source_mismatch[2] : source_mismatch[mac_bank];
   end
 
   // WRITE RESPONSE
   // A result that finds its pass closed changes nothing and answers SLVERR.
-  assign b_push = stage3_valid & update.b;
-  assign b_push_id = update.id;
-  assign b_push_error = update.error | !in_pass;
+  assign b_push = queued_result & queued_b;
+  assign b_push_id = queued_id;
+  assign b_push_error = queued_error;
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(stage2_valid && stage3_valid));
-      assert (!(mac_write_valid && (mac_read_on[mac_write_tensor[0]])));
+      assert (!(mac_write_valid && (mac_read_on[queued_tensor[0]])));
     end
   end
 

@@ -30,7 +30,6 @@ module mee_key_install (
   logic [1:0] close_wait;
 
   assign stop = state != IDLE;
-  assign expand_start = (state == DRAIN) & drained;
   assign hk_valid = state == HASH_KEYS;
   assign install_done = state == DONE;
 
@@ -78,6 +77,18 @@ module mee_key_install (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // EXPANSION START
+  // The start is registered, so the drain check, which gathers the whole request unit and every
+  // tag, does not reach the expansion's key select. The expansion then runs in the EXPAND state,
+  // one round key every two cycles, which ends with round 10.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expand_start <= 1'b0;
+    end else begin
+      expand_start <= (state == DRAIN) & drained;
     end
   end
 

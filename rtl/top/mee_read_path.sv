@@ -15,14 +15,14 @@ module mee_read_path #(
   input  logic [1:0]             mc_rresp,
 
   input  logic [3:0][31:0]       allocated,
-  input  logic [3:0][31:0]       ks_ready,
+  input  logic [3:0][31:0]       line_ready,       // keystream ready, as of the previous cycle
   input  logic [3:0]             xf_ready,
-  input  logic [3:0]             hash_busy,
+  input  logic [3:0]             hash_busy,        // as of the previous cycle
   output logic [4:0]             send_tag,
   output logic [1:0]             send_block,
   output logic [127:0]           send_data,
   output logic [3:0]             send_side,
-  output logic [3:0]             slice_busy,       // read beat sent to that slice now
+  output logic [3:0]             slice_offer,      // beat goes to that slice if its xf_ready is high
   output logic [3:0]             slice_claim,      // read beat waiting for that slice
 
   input  logic                   rerr_push,
@@ -58,9 +58,13 @@ module mee_read_path #(
   logic [31:0]  head_tag_hot;
   logic [127:0] head_data;
   logic [1:0]   head_resp;
+  logic [3:0]   count_slice_hot;
+  logic [31:0]  count_tag_hot;
 
+  // The beat-count select gets its own copy of the decoded slice and tag, because the other copy
+  // has loads in every selection of the send decision.
   mee_skid #(
-    .WIDTH (173)
+    .WIDTH (209)
   ) u_mc_r (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -68,10 +72,11 @@ module mee_read_path #(
     .enable    (enable),
     .in_valid  (mc_rvalid),
     .in_ready  (mc_rready),
-    .in_data   ({mc_rid, 4'd1 << mc_rid[6:5], 32'd1 << mc_rid[4:0], mc_rdata, mc_rresp}),
+    .in_data   ({mc_rid, 4'd1 << mc_rid[6:5], 32'd1 << mc_rid[4:0], 4'd1 << mc_rid[6:5], 32'd1 << mc_rid[4:0],
+                 mc_rdata, mc_rresp}),
     .out_valid (head_valid),
     .out_ready (head_pop),
-    .out_data  ({head_id, head_slice_hot, head_tag_hot, head_data, head_resp}),
+    .out_data  ({head_id, head_slice_hot, head_tag_hot, count_slice_hot, count_tag_hot, head_data, head_resp}),
     .empty     ()
   );
 
@@ -94,6 +99,8 @@ module mee_read_path #(
     .out_valid (error_valid),
     .out_ready (error_pop),
     .out_data  ({error_id, error_len}),
+    .load      (),
+    .load_data (),
     .count     (rerr_count)
   );
 
@@ -104,7 +111,6 @@ module mee_read_path #(
   logic              send_valid;
   logic [4:0]        head_tag;
   logic              head_stray;
-  logic              data_ready;
   logic              error_send;
   logic              error_active;
   logic [7:0]        error_beat;
@@ -112,40 +118,37 @@ module mee_read_path #(
   logic              line_open;
   logic [3:0]        credits;
   logic              credit_ok;
-  logic [3:0][31:0][1:0] beat_count;
+  logic              offer_any;
+  logic [3:0]        head_ready;
   logic              noc_pop;
   logic              head_allocated;
-  logic              head_ks_ready;
-  logic              head_xf_ready;
 
   assign head_tag = head_id[4:0];
   assign credit_ok = credits != 4'd0;
-
-  always_comb begin
-    head_allocated = 1'b0;
-    head_ks_ready = 1'b0;
-    send_block = '0;
-    for (int slice = 0; slice < 4; slice++) begin
-      for (int tag = 0; tag < 32; tag++) begin
-        if (head_slice_hot[slice] && head_tag_hot[tag]) begin
-          head_allocated = head_allocated | allocated[slice][tag];
-          head_ks_ready = head_ks_ready | ks_ready[slice][tag];
-          send_block = send_block | beat_count[slice][tag];
-        end
-      end
-    end
-  end
-
-  assign head_xf_ready = |(xf_ready & head_slice_hot);
-  assign head_stray = !head_allocated;
-  assign data_ready = head_valid & head_allocated & head_ks_ready & head_xf_ready & !(|hash_busy);
 
   // Error responses start only between data lines, so the NoC sees the four beats of a line together.
   assign error_send = credit_ok & error_valid & (error_active | !line_open);
   assign error_last = error_beat == error_len;
   assign error_pop = error_send & error_last;
 
-  assign send_valid = credit_ok & data_ready & !error_send;
+  // The offer is made from registers only. xf_ready, the one slice output that must be used in
+  // its own cycle, is taken last, outside this unit. A waiting read beat claims its slice, which
+  // keeps the write path off it. Such waits are rare, because the keystream is normally ready
+  // before the controller returns data.
+  assign offer_any = head_valid & credit_ok & !error_send & !(|hash_busy);
+
+  always_comb begin
+    head_allocated = 1'b0;
+    for (int slice = 0; slice < 4; slice++) begin
+      head_ready[slice] = |(line_ready[slice] & head_tag_hot);
+      head_allocated = head_allocated | (head_slice_hot[slice] & |(allocated[slice] & head_tag_hot));
+      slice_offer[slice] = offer_any & head_slice_hot[slice] & head_ready[slice];
+      slice_claim[slice] = head_valid & head_slice_hot[slice];
+    end
+  end
+
+  assign send_valid = |(slice_offer & xf_ready);
+  assign head_stray = !head_allocated;
   assign send_tag = head_tag;
   assign send_data = head_data;
   assign send_side = {1'b0, head_resp, 1'b1};
@@ -153,13 +156,19 @@ module mee_read_path #(
   // Beats of a tag with no line in flight are left over from before a core reset, and are dropped.
   assign head_pop = send_valid | (head_valid & head_stray);
 
-  // A waiting read beat keeps the write path off its slice. This uses registers only, so the
-  // write path does not wait for the read decision, and such waits are rare because the
-  // keystream is normally ready before the controller returns data.
+  // BEAT COUNT
+  // Selected by tag within each slice first, so that each decoded bit drives few loads
+  logic [3:0][31:0][1:0] beat_count;
+  logic [3:0][1:0]       slice_count;
+
   always_comb begin
+    send_block = '0;
     for (int slice = 0; slice < 4; slice++) begin
-      slice_busy[slice] = send_valid & head_slice_hot[slice];
-      slice_claim[slice] = head_valid & head_slice_hot[slice];
+      slice_count[slice] = '0;
+      for (int tag = 0; tag < 32; tag++) begin
+        slice_count[slice] = slice_count[slice] | (beat_count[slice][tag] & {2{count_tag_hot[tag]}});
+      end
+      send_block = send_block | (slice_count[slice] & {2{count_slice_hot[slice]}});
     end
   end
 
@@ -275,6 +284,8 @@ module mee_read_path #(
     .out_valid (noc_rvalid),
     .out_ready (noc_rready),
     .out_data  ({noc_rid, noc_rdata, noc_rresp, noc_rlast}),
+    .load      (),
+    .load_data (),
     .count     ()
   );
 

@@ -47,10 +47,11 @@ module mee_request_unit #(
   output logic              cfg_write_valid,
   output logic [8:0]        cfg_write_tensor,
   output logic [63:0]       cfg_write_data,
-  input  logic              int_pending_valid, // integrity update not yet queued
+  input  logic              int_pending_valid, // integrity update in stage 2 or 3
   input  logic [8:0]        int_pending_tensor,
-  input  logic              int_closing_write, // integrity update queued now closes a write pass
+  input  logic              int_write_valid,   // integrity update queued now
   input  logic [8:0]        int_write_tensor,
+  input  logic              int_closing_write, // and it closes a write pass
 
   output logic              tag_force_valid,
   output logic [1:0]        tag_force_slice,
@@ -233,7 +234,8 @@ module mee_request_unit #(
   assign aw_config_good = aw_config_shape & aw_config_fields & slot_loaded[aw_slot];
   assign aw_needs_table = aw_line_good | aw_config_good;
 
-  assign aw_integrity_hazard = int_pending_valid & (int_pending_tensor == aw_tensor);
+  assign aw_integrity_hazard = (int_pending_valid & (int_pending_tensor == aw_tensor))
+                             | (int_write_valid & (int_write_tensor == aw_tensor));
 
   // TABLE READS
   // Each bank is read for the AW or AR request that wants it, before the checks decide which

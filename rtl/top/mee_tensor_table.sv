@@ -9,7 +9,9 @@ module mee_tensor_table (
   input  logic        cfg_write_valid,        // pass open from the request unit
   input  logic [8:0]  cfg_write_tensor,
   input  logic [63:0] cfg_write_data,
-  input  logic        int_write_valid,        // update from the integrity unit
+  input  logic        int_update_valid,       // integrity update of the next cycle
+  input  logic [8:0]  int_update_tensor,
+  input  logic        int_write_valid,        // integrity update register
   input  logic [8:0]  int_write_tensor,
   input  logic [63:0] int_write_data,
 
@@ -55,6 +57,7 @@ module mee_tensor_table (
   logic              int_read;
   logic              int_bank;
   logic              int_forward;
+  logic              update_forward;
   logic              poison_bank;
   logic [63:0]       lookup_data;
   logic [63:0]       int_data;
@@ -75,8 +78,10 @@ module mee_tensor_table (
   end
 
   // WRITE REGISTERS
-  // A queued write takes its bank in the next cycle, ahead of every read. The two writers read the
-  // table exactly two cycles before they queue, so they never queue into one bank in the same cycle.
+  // A queued write takes its bank in the next cycle, ahead of every read. A pass open queues two
+  // cycles after its lookup and an integrity update three cycles after its read. The lookup port
+  // of a bank is closed in the cycle after an integrity read of that bank, so the two writers
+  // never queue into one bank in the same cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= '0;
@@ -109,7 +114,8 @@ module mee_tensor_table (
     for (int bank = 0; bank < 2; bank++) begin
       int_on[bank] = int_read_valid & (int_read_tensor[0] == 1'(bank)) & !write_valid[bank] & !init_busy;
       poison_first[bank] = poison_urgent & (poison_read_tensor[0] == 1'(bank)) & !write_valid[bank] & !int_on[bank];
-      lookup_free[bank] = !init_busy & !write_valid[bank] & !int_on[bank] & !poison_first[bank];
+      lookup_free[bank] = !init_busy & !write_valid[bank] & !int_on[bank] & !poison_first[bank]
+                        & !(int_read & (int_bank == 1'(bank)));
       lookup_on[bank] = lookup_valid[bank] & lookup_free[bank];
       poison_on[bank] = poison_read_valid & (poison_read_tensor[0] == 1'(bank)) & !init_busy & !write_valid[bank]
                       & !int_on[bank] & (poison_first[bank] | !lookup_on[bank]);
@@ -176,12 +182,15 @@ module mee_tensor_table (
     end
   end
 
-  // A write queued in the cycle of the integrity read is still in its register when the data
-  // returns, so it is forwarded. The match is registered to keep the compare off the data select.
+  // A pass open queued in the cycle of the integrity read is in its write register when the data
+  // returns. An integrity update still in stage 3 or queued in that cycle is in the integrity
+  // unit's update register then. Both are forwarded, and the matches are registered to keep the
+  // compares off the data select.
   always_ff @(posedge clk) begin
     int_bank <= int_on[1];
-    int_forward <= (cfg_write_valid & (cfg_write_tensor == int_read_tensor))
-                 | (int_write_valid & (int_write_tensor == int_read_tensor));
+    int_forward <= cfg_write_valid & (cfg_write_tensor == int_read_tensor);
+    update_forward <= (int_update_valid & (int_update_tensor == int_read_tensor))
+                    | (int_write_valid & (int_write_tensor == int_read_tensor));
     poison_bank <= poison_on[1];
   end
 
@@ -211,7 +220,15 @@ module mee_tensor_table (
     .gated_clk (int_clk)
   );
 
-  assign int_data = int_forward ? write_data[int_bank] : bank_rdata[int_bank];
+  always_comb begin
+    if (update_forward) begin
+      int_data = int_write_data;
+    end else if (int_forward) begin
+      int_data = write_data[int_bank];
+    end else begin
+      int_data = bank_rdata[int_bank];
+    end
+  end
 
   always_ff @(posedge int_clk) begin
     int_entry <= int_data;

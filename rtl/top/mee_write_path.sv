@@ -22,10 +22,9 @@ module mee_write_path #(
 
   input  logic [3:0][31:0]       ks_ready,
   input  logic [3:0]             xf_ready,
-  input  logic [3:0]             hash_busy,
+  input  logic [3:0]             hash_busy,        // as of the previous cycle
   input  logic [3:0]             read_slice_claim, // read beat waiting for that slice
-  output logic                   send_valid,
-  output logic [1:0]             send_slice,
+  output logic [3:0]             slice_offer,      // beat goes to that slice if its xf_ready is high
   output logic [4:0]             send_tag,
   output logic [1:0]             send_block,
   output logic [127:0]           send_data,
@@ -59,6 +58,8 @@ module mee_write_path #(
   logic [1:0]  head_slice;
   logic [4:0]  head_tag;
   logic [7:0]  head_id;
+  logic        head_load;
+  logic [16:0] following;      // entry that head_load puts at the head
 
   mee_fifo #(
     .WIDTH       (17),
@@ -73,12 +74,41 @@ module mee_write_path #(
     .out_valid (head_valid),
     .out_ready (head_pop),
     .out_data  ({head_kind, head_slice, head_tag, head_id}),
+    .load      (head_load),
+    .load_data (following),
     .count     (wq_count)
   );
 
+  // HEAD KEYSTREAM READY
+  // The head line's ks_ready bit is selected a cycle ahead, for the head as it stands and for the
+  // entry that replaces it if the head is taken, and the queue's load picks one of the two. The
+  // send decision then starts from these registers instead of a selection by the head's tag.
+  // Both read ks_ready one cycle old, as the read path does.
+  logic [3:0] ready_same;
+  logic [3:0] ready_following;
+  logic       head_reloaded;
+  logic [3:0] head_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_same <= '0;
+      ready_following <= '0;
+      head_reloaded <= 1'b0;
+    end else begin
+      for (int slice = 0; slice < 4; slice++) begin
+        ready_same[slice] <= (head_slice == 2'(slice)) & ks_ready[slice][head_tag];
+        ready_following[slice] <= (following[14:13] == 2'(slice)) & ks_ready[slice][following[12:8]];
+      end
+      head_reloaded <= head_load;
+    end
+  end
+
+  assign head_ready = head_reloaded ? ready_following : ready_same;
+
   // BEAT SEND
   // A beat goes once its line's keystream is in the buffer and the slice can take it and hash
-  // it. A read beat waiting for the same slice goes first.
+  // it. A read beat waiting for the same slice goes first. As on the read path, the offer is
+  // made from registers and xf_ready is taken last.
   logic [1:0]  beat;
   logic        line_bad;
   logic        beat_bad;
@@ -86,13 +116,20 @@ module mee_write_path #(
   logic        credit_ok;
   logic        drop_take;
   logic        mc_pop;
+  logic        send_valid;
+  logic        offer_any;
 
   assign beat_bad = w_strb != 16'hffff;
   assign credit_ok = credits != 4'd0;
+  assign offer_any = head_valid & (head_kind == WQ_FORWARD) & w_valid & credit_ok;
 
-  assign send_valid = head_valid & (head_kind == WQ_FORWARD) & w_valid & ks_ready[head_slice][head_tag]
-                    & xf_ready[head_slice] & !hash_busy[head_slice] & !read_slice_claim[head_slice] & credit_ok;
-  assign send_slice = head_slice;
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_offer[slice] = offer_any & head_ready[slice] & !hash_busy[slice] & !read_slice_claim[slice];
+    end
+  end
+
+  assign send_valid = |(slice_offer & xf_ready);
   assign send_tag = head_tag;
   assign send_block = beat;
   assign send_data = w_data;
@@ -188,6 +225,8 @@ module mee_write_path #(
     .out_valid (mc_wvalid),
     .out_ready (mc_wready),
     .out_data  ({mc_wdata, mc_full_strobes, mc_wlast}),
+    .load      (),
+    .load_data (),
     .count     ()
   );
 

@@ -92,7 +92,7 @@ module mee_top_smoke_tb;
   logic           poison_resp_ready = 1'b0;
   logic           poison_resp_poison;
   logic           poison_resp_open;
-  logic [143:0]   scan_out;
+  logic [151:0]   scan_out;
 
   mee u_dut (
     .core_clk           (core_clk),
@@ -101,7 +101,7 @@ module mee_top_smoke_tb;
     .key_rst_n          (key_rst_n),
     .scan_mode          (1'b0),
     .scan_en            (1'b0),
-    .scan_in            (144'd0),
+    .scan_in            (152'd0),
     .scan_out           (scan_out),
     .noc_awvalid        (noc_awvalid),
     .noc_awready        (noc_awready),
@@ -206,7 +206,9 @@ module mee_top_smoke_tb;
 
   // CONTROLLER MODEL
   // Stores whole lines by line address and answers each AR one line at a time, late enough that
-  // the keystream is ready and the beat-to-plaintext latency can be measured.
+  // the keystream is ready and the beat-to-plaintext latency can be measured. Write responses are
+  // held until every line of the write pass is stored, so that the line results reach the
+  // integrity unit back to back.
   logic [511:0] memory [logic [33:0]];
   logic [46:0]  aw_queue [$];
   logic [6:0]   b_queue [$];
@@ -248,7 +250,7 @@ module mee_top_smoke_tb;
     if (mc_bvalid && mc_bready) begin
       mc_bvalid <= 1'b0;
     end
-    if ((!mc_bvalid || mc_bready) && b_queue.size() != 0) begin
+    if ((!mc_bvalid || mc_bready) && b_queue.size() != 0 && lines_stored >= LINES) begin
       mc_bvalid <= 1'b1;
       mc_bid <= b_queue.pop_front();
       mc_bresp <= 2'd0;
@@ -283,6 +285,118 @@ module mee_top_smoke_tb;
       mc_rlast <= read_beat == 3;
     end else begin
       mc_rvalid <= 1'b0;
+    end
+  end
+
+  // ROUND KEYS
+  // Rounds 1 and 10 of the key in FIPS-197 appendix A.1, which the test loads
+  localparam logic [127:0] TEST_KEY = 128'h2b7e1516_28aed2a6_abf71588_09cf4f3c;
+  localparam logic [127:0] ROUND_KEY_1 = 128'ha0fafe17_88542cb1_23a33939_2a6c7605;
+  localparam logic [127:0] ROUND_KEY_10 = 128'hd014f9a8_c9ee2589_e13f0cc8_b6630ca6;
+
+  int round_keys_seen = 0;
+
+  always @(negedge core_clk) begin
+    if (u_dut.rk_valid) begin
+      round_keys_seen++;
+      if (u_dut.rk_round == 4'd0 && u_dut.rk_data != TEST_KEY) begin
+        fail($sformatf("round key 0 is %h", u_dut.rk_data));
+      end
+      if (u_dut.rk_round == 4'd1 && u_dut.rk_data != ROUND_KEY_1) begin
+        fail($sformatf("round key 1 is %h, expected %h", u_dut.rk_data, ROUND_KEY_1));
+      end
+      if (u_dut.rk_round == 4'd10 && u_dut.rk_data != ROUND_KEY_10) begin
+        fail($sformatf("round key 10 is %h, expected %h", u_dut.rk_data, ROUND_KEY_10));
+      end
+    end
+  end
+
+  // KEY EXPANSION S-BOX
+  // The two-stage S-box of the key expansion is compared with the S-box of the round lanes for
+  // every input, one input every two cycles.
+  logic [7:0] sbox_in = '0;
+  logic [7:0] sbox_lanes;
+  logic [7:0] sbox_staged;
+  int         sbox_checked = 0;
+
+  mee_sbox u_sbox_lanes (
+    .in_byte  (sbox_in),
+    .out_byte (sbox_lanes)
+  );
+
+  mee_key_sbox u_sbox_staged (
+    .clk      (core_clk),
+    .in_byte  (sbox_in),
+    .out_byte (sbox_staged)
+  );
+
+  initial begin
+    logic [7:0] expected;
+    for (int value = 0; value < 256; value++) begin
+      @(negedge core_clk);
+      sbox_in = 8'(value);
+      @(posedge core_clk);
+      expected = sbox_lanes;
+      @(negedge core_clk);
+      if (sbox_staged != expected) begin
+        fail($sformatf("key expansion S-box of %h is %h, expected %h", value, sbox_staged, expected));
+      end
+      sbox_checked++;
+    end
+  end
+
+  // INTEGRITY FORWARDING
+  // Every queued table write is copied into a shadow of both tables. When an update reaches its
+  // stage 3, the tensor entry and MAC entry that it uses must equal the shadow, which holds every
+  // update ahead of it, also those that had not reached the macros when it read them. Reads of
+  // one tensor two and three cycles apart are counted, because those are the cases that need
+  // forwarding. Signals are sampled on the falling edge, when they are settled.
+  logic [63:0]  entry_shadow [512];
+  logic [127:0] mac_shadow [512];
+  int           updates_checked = 0;
+  int           reads_after [4];
+  longint       last_read_cycle = -10;
+  logic [8:0]   last_read_tensor = '0;
+
+  initial begin
+    for (int tensor = 0; tensor < 512; tensor++) begin
+      entry_shadow[tensor] = 64'h1;
+      mac_shadow[tensor] = '0;
+    end
+    for (int gap = 0; gap < 4; gap++) begin
+      reads_after[gap] = 0;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (u_dut.u_integrity.stage3_valid && u_dut.int_entry_open) begin
+      updates_checked++;
+      if (u_dut.int_entry != entry_shadow[u_dut.u_integrity.update.tensor]) begin
+        fail($sformatf("update of tensor %0d read entry %h, expected %h", u_dut.u_integrity.update.tensor,
+                       u_dut.int_entry, entry_shadow[u_dut.u_integrity.update.tensor]));
+      end
+      if ({u_dut.u_integrity.reference, u_dut.u_integrity.fold}
+          != (mac_shadow[u_dut.u_integrity.update.tensor] ^ {64'd0, u_dut.u_integrity.update.value})) begin
+        fail($sformatf("update of tensor %0d read MAC entry %h, expected %h", u_dut.u_integrity.update.tensor,
+                       {u_dut.u_integrity.reference, u_dut.u_integrity.fold ^ u_dut.u_integrity.update.value},
+                       mac_shadow[u_dut.u_integrity.update.tensor]));
+      end
+    end
+
+    if (u_dut.u_integrity.result_advance) begin
+      if (u_dut.int_read_tensor == last_read_tensor && cycle - last_read_cycle < 4) begin
+        reads_after[cycle - last_read_cycle]++;
+      end
+      last_read_cycle = cycle;
+      last_read_tensor = u_dut.int_read_tensor;
+    end
+
+    if (u_dut.cfg_write_valid) begin
+      entry_shadow[u_dut.cfg_write_tensor] = u_dut.cfg_write_data;
+    end
+    if (u_dut.int_write_valid) begin
+      entry_shadow[u_dut.int_write_tensor] = u_dut.int_write_data;
+      mac_shadow[u_dut.int_write_tensor] = u_dut.u_integrity.queued_mac;
     end
   end
 
@@ -464,7 +578,7 @@ module mee_top_smoke_tb;
     end
     $display("ports open at cycle %0d", cycle);
 
-    load_key(128'h2b7e1516_28aed2a6_abf71588_09cf4f3c, SLOT);
+    load_key(TEST_KEY, SLOT);
     @(posedge core_clk);
     $display("key installed at cycle %0d", cycle);
 
@@ -539,6 +653,18 @@ module mee_top_smoke_tb;
     query_poison(poison, open);
     if (poison || open) begin
       fail($sformatf("after the read pass: poison %0d open %0d, expected 0 and 0", poison, open));
+    end
+
+    $display("%0d S-box inputs, %0d round keys, %0d updates checked, same-tensor reads 2 and 3 cycles apart: %0d and %0d",
+             sbox_checked, round_keys_seen, updates_checked, reads_after[2], reads_after[3]);
+    if (sbox_checked != 256) begin
+      fail($sformatf("%0d S-box inputs checked, expected 256", sbox_checked));
+    end
+    if (round_keys_seen != 11) begin
+      fail($sformatf("%0d round keys broadcast, expected 11", round_keys_seen));
+    end
+    if (reads_after[2] == 0 || reads_after[3] == 0) begin
+      fail("the integrity reads did not come two and three cycles apart on one tensor");
     end
 
     if (errors == 0) begin
