@@ -7,6 +7,11 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 
+# PORT BUFFERS
+# Sign-off wants a cell between every switching port and the logic; repair left the valid
+# inputs (rq_valid, xf_valid, rk_valid, bq_valid) driving logic straight from the pin.
+buffer_ports -inputs -outputs
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
