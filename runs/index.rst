@@ -1,0 +1,92 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner (SS) in the functional
+mode unless the record says otherwise. Overflow is the global router's, and DRC counts the
+router's markers and the deck's markers beyond those of a stock block. A dash marks a figure that
+the run did not measure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - `lane_sbox.rst <lane_sbox.rst>`_
+     - one round lane
+     - placement
+     - +41.7
+     - 0
+     - -
+     - -
+     - -
+     - 495
+   * - `2026-12-25-mee_slice-route.rst <2026-12-25-mee_slice-route.rst>`_ (placement part)
+     - mee_slice
+     - placement
+     - -1.6
+     - -1.6
+     - -
+     - 0
+     - -
+     - 7,699
+   * - `2026-12-25-mee-place-timing.rst <2026-12-25-mee-place-timing.rst>`_ (before)
+     - mee
+     - placement
+     - -229.7
+     - -6,238.9
+     - -
+     - 1,128
+     - -
+     - 4,608
+   * - `2026-12-25-mee-place-timing.rst <2026-12-25-mee-place-timing.rst>`_ (after)
+     - mee
+     - placement
+     - +21.3
+     - 0
+     - -
+     - -
+     - -
+     - 4,699
+   * - `reset_bypass_crossing.rst <reset_bypass_crossing.rst>`_
+     - mee
+     - placement, crossing check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `2026-12-25-mee_slice-route.rst <2026-12-25-mee_slice-route.rst>`_
+     - mee_slice
+     - GDS
+     - +32.6
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - -
+   * - `2026-12-25-mee-route.rst <2026-12-25-mee-route.rst>`_
+     - mee
+     - GDS
+     - -27.7 (flat)
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `2026-12-25-mee_slice-signoff-physical.rst <2026-12-25-mee_slice-signoff-physical.rst>`_
+     - mee_slice
+     - sign-off, physical groups
+     - +26.2
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 7,812
