@@ -1,5 +1,7 @@
 BUILD := build
 THREADS := 4
+# Cores for a sign-off run; CI has the machine to itself
+SIGNOFF_CORES ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LEVELS := mee_slice mee
@@ -144,8 +146,8 @@ signoff: signoff-top $(foreach level,$(LEVELS),check-floorplan-$(level) scan-shi
 
 # CI
 ci-signoff:
-	signoff run signoff/mee.toml --only lock,design,bench
-	signoff run signoff/mee_slice.toml --only lock,design,bench
+	signoff run signoff/mee.toml --only lock,design,bench -j $(SIGNOFF_CORES)
+	signoff run signoff/mee_slice.toml --only lock,design,bench -j $(SIGNOFF_CORES)
 
 # The slice's flow runs through placement, whose netlist is proved against the RTL
 ci: ci-signoff model-test vectors-check place-slice equiv-slice signoff-early check-floorplan-mee_slice
