@@ -265,6 +265,7 @@ module mee_slice (
   logic [4:0]   beat_tag;
   logic [1:0]   beat_block;
   logic         beat_bad;
+  logic         beat_write;
   logic         beat_hashed;
   logic [1:0]   beat_slot;
   logic [127:0] beat_ciphertext;
@@ -311,6 +312,7 @@ module mee_slice (
     .beat_tag           (beat_tag),
     .beat_block         (beat_block),
     .beat_bad           (beat_bad),
+    .beat_write         (beat_write),
     .beat_hashed        (beat_hashed),
     .beat_slot          (beat_slot),
     .beat_ciphertext    (beat_ciphertext),
@@ -348,7 +350,10 @@ module mee_slice (
     .clk                  (core_clk),
     .rst_n                (rst_n),
     .test_en              (test_en),
+    .beat_valid           (beat_valid),
+    .beat_write           (beat_write),
     .beat_hashed          (beat_hashed),
+    .beat_bad             (beat_bad),
     .beat_tag             (beat_tag),
     .beat_block           (beat_block),
     .beat_slot            (beat_slot),

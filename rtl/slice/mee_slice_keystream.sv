@@ -40,6 +40,7 @@ module mee_slice_keystream (
   output logic [4:0]            beat_tag,
   output logic [1:0]            beat_block,
   output logic                  beat_bad,
+  output logic                  beat_write,
   output logic                  beat_hashed,      // line in a pass: the beat goes to the hash unit
   output logic [1:0]            beat_slot,
   output logic [127:0]          beat_ciphertext,
@@ -284,6 +285,7 @@ module mee_slice_keystream (
   assign beat_tag = read_tag_q;
   assign beat_block = read_block_q;
   assign beat_bad = read_bad_q;
+  assign beat_write = read_write_q;
   assign beat_hashed = read_valid_q && read_fold_q;
   assign beat_slot = read_slot_q;
   assign beat_ciphertext = read_write_q ? xor_data : read_data_q;
@@ -315,9 +317,20 @@ module mee_slice_keystream (
   end
 
   // CHECKS
-  deposit_into_empty_register: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks start once the reset has acted, so that a run from a random start state is judged only
+  // from then on. The start value serves simulation alone, and synthesis drops the register because
+  // nothing but the checks reads it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  deposit_into_empty_register: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     !(deposit && slot_valid_q != 3'b000));
-  beat_only_when_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  beat_only_when_ready: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     !(xf_valid && !xf_ready));
 
 endmodule

@@ -276,9 +276,20 @@ module mee_slice_request (
   assign beat_noc_id = entry_noc_id[beat_tag];
 
   // CHECKS
-  queue_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks start once the reset has acted, so that a run from a random start state is judged only
+  // from then on. The start value serves simulation alone, and synthesis drops the register because
+  // nothing but the checks reads it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  queue_no_overflow: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     !(queue_push && !queue_pop && queue_count_q == 6'd32));
-  head_pop_only_when_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  head_pop_only_when_valid: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     !(head_pop && !head_valid));
 
 endmodule

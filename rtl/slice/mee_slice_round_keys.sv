@@ -98,7 +98,18 @@ module mee_slice_round_keys (
   end
 
   // CHECKS
-  install_only_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks start once the reset has acted, so that a run from a random start state is judged only
+  // from then on. The start value serves simulation alone, and synthesis drops the register because
+  // nothing but the checks reads it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  install_only_when_idle: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     !(write_q && (read_a || read_b)));
 
 endmodule

@@ -132,10 +132,14 @@ module mee_slice_tag_status (
   end
 
   // RESULTS WAITING
-  // A line found unhashable is done before its hash would be, so it also waits for its mask block.
-  // Otherwise a late mask could land in the entry of a reused tag.
+  // An unhashable line never reaches the hash engine and is finished by its fourth beat. It still
+  // waits for its mask block, because a late mask could otherwise land in the entry of a reused tag.
+  logic [31:0] line_finished;
+
+  assign line_finished = hash_done_q | (unhashable & beats_done_q);
+
   assign result_ready = (is_pad & mask_ready)
-                      | (is_read & tag_fold & hash_done_q & mask_ready)
-                      | (is_write & tag_fold & hash_done_q & mask_ready & response_q);
+                      | (is_read & tag_fold & line_finished & mask_ready)
+                      | (is_write & tag_fold & line_finished & mask_ready & response_q);
 
 endmodule

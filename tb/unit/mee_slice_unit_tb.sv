@@ -365,7 +365,7 @@ module mee_slice_unit_tb;
   int           tag_taken_cycle [32][4];
   int           tag_sent [32];
   int           tag_seen [32];
-  int           tag_bad_from [32];   // first bad beat, 4 for none
+  int           tag_bad_from [32];   // write: first bad beat, read: the one bad beat, 4 for none
   bit           tag_unhashable [32];
   bit           tag_response_sent [32];
   bit           tag_response_error [32];
@@ -389,6 +389,7 @@ module mee_slice_unit_tb;
   // TRAFFIC SETTINGS
   bit traffic_on = 1'b0;
   bit random_beat_order = 1'b0;   // beats of several lines interleave
+  bit alternate_beats = 1'b0;     // each beat from another line than the last, where one is ready
   int beat_gap_percent = 0;
   int res_ready_percent = 100;
   int response_wait_max = 4;
@@ -398,9 +399,11 @@ module mee_slice_unit_tb;
   bit corrupt_expected = 1'b0;
   bit corrupted = 1'b0;
 
-  // Interleave model: a hashed beat of one tag while another tag's hashed line is open
-  bit open_line = 1'b0;
-  int open_tag = 0;
+  // Interleave model: a beat of one line while another line of the same direction is open, in a
+  // pass or not
+  bit open_line [2] = '{1'b0, 1'b0};
+  int open_tag [2] = '{0, 0};
+  int last_beat_tag = -1;
 
   int results_checked = 0;
   int busy_cycles = 0;
@@ -409,7 +412,9 @@ module mee_slice_unit_tb;
   int entry_read_waits = 0;
   int value_write_waits = 0;
   int queue_reads = 0;
-  int abandoned_lines = 0;
+  int interleave_events = 0;
+  int folded_results = 0;
+  int read_errors = 0;
   int beats_checked = 0;
   int lines_unhashable = 0;
   int ready_low_cycles = 0;
@@ -450,7 +455,7 @@ module mee_slice_unit_tb;
     kind = choice < pad_percent ? KIND_PAD : choice < pad_percent + write_percent ? KIND_WRITE : KIND_READ;
     fold = kind == KIND_PAD || $urandom_range(99) < fold_percent;
     next = kind == KIND_WRITE || (kind == KIND_PAD && $urandom_range(1) == 1);
-    bad_from = kind == KIND_WRITE && $urandom_range(99) < bad_percent ? $urandom_range(3) : 4;
+    bad_from = kind[1] == 1'b0 && $urandom_range(99) < bad_percent ? $urandom_range(3) : 4;
     version = 48'({$urandom, $urandom});
     if ($urandom_range(9) == 0) begin
       version = 48'hffff_ffff_fffe + 48'($urandom_range(1));
@@ -507,7 +512,7 @@ module mee_slice_unit_tb;
       return;
     end
     unhashable = tag_unhashable[tag] || tag_bad_from[tag] < 4;
-    error = tag_bad_from[tag] < 4 || tag_response_error[tag];
+    error = tag_bad_from[tag] < 4 || (tag_kind[tag] == KIND_WRITE && tag_response_error[tag]);
     if (tag_kind[tag] == KIND_PAD) begin
       fold = 1'b1;
       expected = tag_mask[tag];
@@ -527,8 +532,7 @@ module mee_slice_unit_tb;
       if (tag_kind[tag] == KIND_WRITE && !tag_response_sent[tag]) begin
         fail($sformatf("write tag %0d: result before its controller response", tag));
       end
-      if (res_pad || res_fold != fold || res_b != (tag_kind[tag] == KIND_WRITE)
-          || res_error != (tag_kind[tag] == KIND_WRITE && error)) begin
+      if (res_pad || res_fold != fold || res_b != (tag_kind[tag] == KIND_WRITE) || res_error != error) begin
         fail($sformatf("line tag %0d: flags pad %b fold %b b %b error %b, expected fold %b error %b", tag,
                        res_pad, res_fold, res_b, res_error, fold, error));
       end
@@ -542,6 +546,12 @@ module mee_slice_unit_tb;
     end
     if (tag_kind[tag] != KIND_PAD && !fold) begin
       lines_unhashable++;
+    end
+    if (tag_kind[tag] != KIND_PAD && fold) begin
+      folded_results++;
+    end
+    if (tag_kind[tag] == KIND_READ && tag_bad_from[tag] < 4) begin
+      read_errors++;
     end
     tag_result_taken[tag] = 1'b1;
     results_checked++;
@@ -664,6 +674,12 @@ module mee_slice_unit_tb;
     chosen = candidates[0];
     if (random_beat_order) begin
       chosen = candidates[$urandom_range(candidates.size() - 1)];
+    end else if (alternate_beats) begin
+      foreach (candidates[i]) begin
+        if (candidates[i] != last_beat_tag && (chosen == last_beat_tag || tag_order[candidates[i]] < tag_order[chosen])) begin
+          chosen = candidates[i];
+        end
+      end
     end else begin
       // Oldest line first, and a started line before any other
       foreach (candidates[i]) begin
@@ -681,20 +697,23 @@ module mee_slice_unit_tb;
       xf_tag = 5'(chosen);
       xf_block = 2'(block);
       xf_data = tag_in[chosen][block];
-      xf_bad = block >= tag_bad_from[chosen];
+      xf_bad = tag_kind[chosen] == KIND_WRITE ? block >= tag_bad_from[chosen] : block == tag_bad_from[chosen];
       xf_side = 4'($urandom);
       tag_side[chosen][block] = xf_side;
       tag_taken_cycle[chosen][block] = cycle;
       tag_cipher[chosen][block] = tag_kind[chosen] == KIND_WRITE ? tag_in[chosen][block] ^ tag_keystream[chosen][block]
                                                                  : tag_in[chosen][block];
-      if (tag_fold[chosen]) begin
-        if (open_line && open_tag != chosen) begin
-          tag_unhashable[open_tag] = 1'b1;
+      begin
+        int direction;
+        direction = int'(tag_kind[chosen][0]);
+        if (open_line[direction] && open_tag[direction] != chosen) begin
+          tag_unhashable[open_tag[direction]] = 1'b1;
           tag_unhashable[chosen] = 1'b1;
         end
-        open_line = block != 3;
-        open_tag = chosen;
+        open_line[direction] = block != 3;
+        open_tag[direction] = chosen;
       end
+      last_beat_tag = chosen;
       tag_sent[chosen]++;
     end
   endtask
@@ -738,9 +757,9 @@ module mee_slice_unit_tb;
                         + int'(dut.u_result.tag_read && !dut.u_result.tag_grant);
       value_write_waits += dut.u_hash.value_write && !dut.u_hash.value_grant;
       queue_reads += dut.u_request.queue_pop;
-      abandoned_lines += dut.u_hash.abandon;
-      if (int'(dut.u_hash.count_q) > buffer_peak) begin
-        buffer_peak = int'(dut.u_hash.count_q);
+      interleave_events += dut.u_hash.interleaved;
+      if ($countones(dut.u_hash.entry_valid_q) > buffer_peak) begin
+        buffer_peak = $countones(dut.u_hash.entry_valid_q);
       end
       check_beat_out();
       res_ready = $urandom_range(99) < res_ready_percent;
@@ -981,6 +1000,36 @@ module mee_slice_unit_tb;
     $display("FIGURE %s %0.2f", figure, real'(cycle - start - 4) / lines);
   endtask
 
+  // Pairs of lines whose beats alternate, one pair at a time. The result counts show which lines
+  // were hashed, independent of the scoreboard's own interleave model.
+  task automatic alternate_pairs(input string phase, input logic [1:0] first_kind, input bit first_fold,
+                                 input logic [1:0] second_kind, input bit second_fold, input int pairs,
+                                 input int expected_folded, input int expected_unhashable);
+    int folded_before;
+    int unhashable_before;
+    folded_before = folded_results;
+    unhashable_before = lines_unhashable;
+    for (int pair = 0; pair < pairs; pair++) begin
+      hold_beats = 1'b1;
+      queue_request(first_kind, first_fold, 2'(pair), 9'd40, 48'(pair), 34'(2 * pair), first_kind == KIND_WRITE, 4,
+                    '0, 1'b1);
+      queue_request(second_kind, second_fold, 2'(pair), 9'd41, 48'(pair), 34'(2 * pair + 1),
+                    second_kind == KIND_WRITE, 4, '0, 1'b1);
+      while (pending_kind.size() != 0 || $countones(ks_ready) != 2) begin
+        @(negedge clk);
+      end
+      alternate_beats = 1'b1;
+      hold_beats = 1'b0;
+      wait_idle(phase, 400);
+      alternate_beats = 1'b0;
+    end
+    $display("%s: %0d lines folded, %0d counted only", phase, folded_results - folded_before,
+             lines_unhashable - unhashable_before);
+    if (folded_results - folded_before != expected_folded || lines_unhashable - unhashable_before != expected_unhashable) begin
+      fail($sformatf("%s: expected %0d lines folded and %0d counted only", phase, expected_folded, expected_unhashable));
+    end
+  endtask
+
   int seed = 1;
   int random_lines = 600;
 
@@ -1060,6 +1109,30 @@ module mee_slice_unit_tb;
     measure_stream(30, 1'b0, "slice_cycles_per_line_outside_pass");
     measure_stream(30, 1'b1, "slice_cycles_per_line_in_pass");
 
+    // Alternating beats: a read and a write line are both hashed, two lines of one direction are
+    // not, and a line in a pass is not hashed after its beats alternated with a line outside any pass
+    alternate_pairs("read and write alternate", KIND_READ, 1'b1, KIND_WRITE, 1'b1, 8, 16, 0);
+    alternate_pairs("two reads alternate", KIND_READ, 1'b1, KIND_READ, 1'b1, 8, 0, 16);
+    alternate_pairs("read outside a pass alternates", KIND_READ, 1'b0, KIND_READ, 1'b1, 8, 0, 8);
+    alternate_pairs("two writes alternate", KIND_WRITE, 1'b1, KIND_WRITE, 1'b1, 8, 0, 16);
+
+    // A controller error on one read beat: counted only, like a bad write strobe
+    begin
+      int folded_before;
+      int unhashable_before;
+      folded_before = folded_results;
+      unhashable_before = lines_unhashable;
+      for (int i = 0; i < 8; i++) begin
+        queue_request(KIND_READ, 1'b1, 2'(i), 9'd42, 48'(i), 34'(i), 1'b0, i % 4, '0, 1'b1);
+      end
+      wait_idle("read errors", 2000);
+      $display("read errors: %0d lines folded, %0d counted only", folded_results - folded_before,
+               lines_unhashable - unhashable_before);
+      if (folded_results != folded_before || lines_unhashable - unhashable_before != 8) begin
+        fail("read errors: every line with an error beat must be counted only");
+      end
+    end
+
     // Beats every cycle against the waves: a backlog of ready lines keeps the buffer port busy while
     // new keystream blocks wait for it, so forced writes must take the port
     for (int round = 0; round < 4; round++) begin
@@ -1109,11 +1182,12 @@ module mee_slice_unit_tb;
     $display("waves %0d, xf_ready low in %0d cycles, longest drain of the output register %0d cycles", waves,
              ready_low_cycles, drain_max);
     $display("hash_busy high in %0d cycles, beat buffer peak %0d of 16", busy_cycles, buffer_peak);
-    $display("hash waits: %0d cycles for a mask, %0d for an entry read, %0d for a value write; %0d lines abandoned",
-             mask_waits, entry_read_waits, value_write_waits, abandoned_lines);
+    $display("hash waits: %0d cycles for a mask, %0d for an entry read, %0d for a value write; %0d interleaved beats",
+             mask_waits, entry_read_waits, value_write_waits, interleave_events);
+    $display("read lines with an error beat %0d", read_errors);
     $display("requests read back from the queue %0d", queue_reads);
     if (ready_low_cycles == 0 || busy_cycles == 0 || lines_unhashable == 0 || queue_reads == 0
-        || abandoned_lines == 0) begin
+        || interleave_events == 0 || read_errors == 0) begin
       fail("a stall or error case was never exercised");
     end
     if (drain_max > 8) begin
