@@ -447,10 +447,15 @@ module mee (
   );
 
   // TAG ALLOCATION
-  mee_tag_alloc u_tag_alloc (
+  logic [3:0][31:0] line_ready;
+
+  mee_tag_alloc #(
+    .WAIT_LIMIT (3)
+  ) u_tag_alloc (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .tag_free       (tag_free),
+    .line_ready     (line_ready),
     .force_valid    (tag_force_valid),
     .force_slice    (tag_force_slice),
     .choice_valid   (tag_choice_valid),
@@ -472,7 +477,6 @@ module mee (
   // up to 400 um away. The write path keeps its own registered copy for its head line. A line's
   // first beat may therefore go one cycle later after its keystream is ready, and a slice can
   // receive one beat more after raising hash_busy, which the margin of that flag covers.
-  logic [3:0][31:0] line_ready;
   logic [3:0]       hash_busy_q;
 
   always_ff @(posedge core_clk) begin
@@ -489,9 +493,12 @@ module mee (
   logic [4:0]   read_send_tag;
   logic [1:0]   read_send_block;
   logic [127:0] read_send_data;
+  logic         read_send_bad;
   logic [3:0]   read_send_side;
   logic [3:0]   read_slice_offer;
   logic [3:0]   read_slice_claim;
+  logic [3:0]   read_line_open;
+  logic [3:0]   write_line_open;
   logic         mc_rready_q;
   logic         noc_rvalid_q;
 
@@ -499,42 +506,45 @@ module mee (
     .RERR_DEPTH (3),
     .R_DEPTH    (5)
   ) u_read_path (
-    .clk           (core_clk),
-    .rst_n         (core_reset_n),
-    .test_en       (test_en),
-    .enable        (!init_busy),
-    .mc_rvalid     (mc_rvalid),
-    .mc_rready     (mc_rready_q),
-    .mc_rid        (mc_rid),
-    .mc_rdata      (mc_rdata),
-    .mc_rresp      (mc_rresp),
-    .allocated     (allocated),
-    .line_ready    (line_ready),
-    .xf_ready      (xf_ready),
-    .hash_busy     (hash_busy_q),
-    .send_tag      (read_send_tag),
-    .send_block    (read_send_block),
-    .send_data     (read_send_data),
-    .send_side     (read_send_side),
-    .slice_offer   (read_slice_offer),
-    .slice_claim   (read_slice_claim),
-    .rerr_push     (rerr_push),
-    .rerr_push_id  (rerr_push_id),
-    .rerr_push_len (rerr_push_len),
-    .rerr_count    (rerr_count),
-    .xo_valid      (xo_valid),
-    .xo_side       (xo_side),
-    .xo_block      (xo_block),
-    .xo_data       (xo_data),
-    .xo_noc_id     (xo_noc_id),
-    .noc_rvalid    (noc_rvalid_q),
-    .noc_rready    (noc_rready),
-    .noc_rid       (noc_rid),
-    .noc_rdata     (noc_rdata),
-    .noc_rresp     (noc_rresp),
-    .noc_rlast     (noc_rlast),
-    .r_done_valid  (r_done_valid),
-    .r_done_id     (r_done_id)
+    .clk             (core_clk),
+    .rst_n           (core_reset_n),
+    .test_en         (test_en),
+    .enable          (!init_busy),
+    .mc_rvalid       (mc_rvalid),
+    .mc_rready       (mc_rready_q),
+    .mc_rid          (mc_rid),
+    .mc_rdata        (mc_rdata),
+    .mc_rresp        (mc_rresp),
+    .allocated       (allocated),
+    .line_ready      (line_ready),
+    .xf_ready        (xf_ready),
+    .hash_busy       (hash_busy_q),
+    .send_tag        (read_send_tag),
+    .send_block      (read_send_block),
+    .send_data       (read_send_data),
+    .send_bad        (read_send_bad),
+    .send_side       (read_send_side),
+    .write_line_open (write_line_open),
+    .slice_offer     (read_slice_offer),
+    .slice_claim     (read_slice_claim),
+    .slice_line_open (read_line_open),
+    .rerr_push       (rerr_push),
+    .rerr_push_id    (rerr_push_id),
+    .rerr_push_len   (rerr_push_len),
+    .rerr_count      (rerr_count),
+    .xo_valid        (xo_valid),
+    .xo_side         (xo_side),
+    .xo_block        (xo_block),
+    .xo_data         (xo_data),
+    .xo_noc_id       (xo_noc_id),
+    .noc_rvalid      (noc_rvalid_q),
+    .noc_rready      (noc_rready),
+    .noc_rid         (noc_rid),
+    .noc_rdata       (noc_rdata),
+    .noc_rresp       (noc_rresp),
+    .noc_rlast       (noc_rlast),
+    .r_done_valid    (r_done_valid),
+    .r_done_id       (r_done_id)
   );
 
   // WRITE DATAPATH
@@ -570,6 +580,8 @@ module mee (
     .xf_ready         (xf_ready),
     .hash_busy        (hash_busy_q),
     .read_slice_claim (read_slice_claim),
+    .read_line_open   (read_line_open),
+    .slice_line_open  (write_line_open),
     .slice_offer      (write_slice_offer),
     .send_tag         (write_send_tag),
     .send_block       (write_send_block),
@@ -590,9 +602,10 @@ module mee (
   );
 
   // SLICE DATA BEATS
-  // The write path never offers a beat to a slice that a read beat is waiting for, so the data
-  // select follows that registered claim and only the valid depends on the send decision. The
-  // valid takes the slice's own xf_ready last, so that gate can sit beside the slice.
+  // The write path never offers a beat to a slice that a read beat claims, and the read path
+  // claims no slice that a write line holds, so the data select follows that registered claim
+  // and only the valid depends on the send decision. The valid takes the slice's own xf_ready
+  // last, so that gate can sit beside the slice.
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
       xf_valid[slice] = xf_ready[slice] & (read_slice_offer[slice] | write_slice_offer[slice]);
@@ -600,7 +613,7 @@ module mee (
         xf_tag[slice] = read_send_tag;
         xf_block[slice] = read_send_block;
         xf_data[slice] = read_send_data;
-        xf_bad[slice] = 1'b0;
+        xf_bad[slice] = read_send_bad;
         xf_side[slice] = read_send_side;
       end else begin
         xf_tag[slice] = write_send_tag;

@@ -78,7 +78,8 @@ module mee_b_merge #(
   mee_fifo #(
     .WIDTH       (10),
     .DEPTH       (1),
-    .COUNT_WIDTH (2)
+    .COUNT_WIDTH (2),
+    .RESET_BITS  (2)
   ) u_out (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -2,7 +2,8 @@
 module mee_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 3,                      // storage entries behind the output register
-  parameter int COUNT_WIDTH = $clog2(DEPTH + 2)
+  parameter int COUNT_WIDTH = $clog2(DEPTH + 2),
+  parameter int RESET_BITS = 0                  // low bits of the output register that are reset
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -18,6 +19,7 @@ module mee_fifo #(
 );
 
   localparam int POINTER_WIDTH = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam logic [WIDTH-1:0] RESET_MASK = (WIDTH'(1) << RESET_BITS) - WIDTH'(1);
 
   logic [WIDTH-1:0]         entry_selected [DEPTH];
   logic [WIDTH-1:0]         head_data;
@@ -94,23 +96,45 @@ module mee_fifo #(
   end
 
   // OUTPUT REGISTER
+  // Port fields such as last and response flags sit in the low bits and are cleared by the
+  // reset, so that a port shows no unknown control output before its first transfer.
   assign load = out_load & (stored_any | push);
   assign load_data = stored_any ? head_data : push_data;
 
   mee_clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (load),
+    .enable    (load | (!rst_n & (RESET_BITS > 0))),
     .test_en   (test_en),
     .gated_clk (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_data <= load_data;
+    if (!rst_n) begin
+      out_data <= load_data & ~RESET_MASK;
+    end else begin
+      out_data <= load_data;
+    end
   end
 
   // CHECKS
+  // A run may begin from any state, so checks start only after three cycles of reset, by which
+  // the slices' own reset stages have acted as well.
+  logic [1:0] reset_cycles = '0;
+  logic       checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_cycles <= reset_cycles + 2'(reset_cycles != 2'd3);
+    end else begin
+      reset_cycles <= '0;
+    end
+    if (reset_cycles == 2'd3) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(push_entry && !read_entry && stored == COUNT_WIDTH'(DEPTH)));
     end
   end

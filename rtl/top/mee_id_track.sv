@@ -56,9 +56,26 @@ module mee_id_track (
 
   assign query_busy = |(busy_group & query_low);
 
+  // CHECKS
+  // A run may begin from any state, so checks start only after three cycles of reset, by which
+  // the slices' own reset stages have acted as well.
+  logic [1:0] reset_cycles = '0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_cycles <= reset_cycles + 2'(reset_cycles != 2'd3);
+    end else begin
+      reset_cycles <= '0;
+    end
+    if (reset_cycles == 2'd3) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // An ID is set only while it is free and cleared only while it is set
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on && rst_n) begin
       assert (!(set_valid && clear_valid_q && set_id == clear_id_q));
     end
   end

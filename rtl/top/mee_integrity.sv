@@ -182,7 +182,6 @@ module mee_integrity #(
   logic [47:0]  version_next;
   logic [47:0]  version;
   logic         poison;
-  logic [127:0] mac_next;
 
   assign lines = int_entry[15:2];
   assign write_mode = int_entry[1];
@@ -191,17 +190,6 @@ module mee_integrity #(
   assign version_next = int_entry[63:16] + 48'd1;
   assign version = (closing & write_mode) ? version_next : int_entry[63:16];
   assign poison = (closing & !write_mode) ? mismatch : int_entry[0];
-
-  // The fold is cleared when a pass closes, so every pass starts from zero without a write at its open.
-  always_comb begin
-    if (!closing) begin
-      mac_next = {reference, fold};
-    end else if (write_mode) begin
-      mac_next = {fold, 64'd0};
-    end else begin
-      mac_next = {reference, 64'd0};
-    end
-  end
 
   assign int_update_valid = stage3_valid & in_pass;
   assign int_update_tensor = update.tensor;
@@ -216,8 +204,11 @@ module mee_integrity #(
   logic         queued_result;
   logic [8:0]   queued_tensor;
   logic [63:0]  queued_entry;
+  logic [63:0]  queued_reference;
+  logic [63:0]  queued_fold;
   logic [127:0] queued_mac;
-  logic         queued_closing;
+  logic         queued_last;            // the update closes its pass
+  logic         queued_closing;         // and the pass is a write pass
   logic         queued_b;
   logic [7:0]   queued_id;
   logic         queued_error;
@@ -243,7 +234,9 @@ module mee_integrity #(
   always_ff @(posedge queued_clk) begin
     queued_tensor <= update.tensor;
     queued_entry <= {version, lines - 14'd1, write_mode, poison};
-    queued_mac <= mac_next;
+    queued_reference <= reference;
+    queued_fold <= fold;
+    queued_last <= closing;
     queued_closing <= closing & write_mode;
     queued_b <= update.b;
     queued_id <= update.id;
@@ -254,6 +247,19 @@ module mee_integrity #(
   assign int_write_tensor = queued_tensor;
   assign int_write_data = queued_entry;
   assign closing_write = queued_valid & queued_closing;
+
+  // The fold is cleared when a pass closes, so every pass starts from zero without a write at its
+  // open. The close selects the MAC entry behind the update register, because its flag comes from
+  // the tensor table at the west edge and would otherwise fan out to all 128 bits here.
+  always_comb begin
+    if (!queued_last) begin
+      queued_mac = {queued_reference, queued_fold};
+    end else if (queued_closing) begin
+      queued_mac = {queued_fold, 64'd0};
+    end else begin
+      queued_mac = {queued_reference, 64'd0};
+    end
+  end
 
   // MAC TABLE
   // The MAC write takes its bank the cycle after it is queued, together with the tensor-table
@@ -326,18 +332,23 @@ module mee_integrity #(
   );
 
   // Each source is compared on its own and the select comes last, because the bank select
-  // fans out to every data bit and would otherwise stand in front of the compare.
+  // fans out to every data bit and would otherwise stand in front of the compare. The forward
+  // takes the update register's entry as it stood before any close. A result that follows a
+  // closing update this closely finds its pass closed and writes nothing, because an open of the
+  // tensor waits until that update has left the update register.
   logic [2:0] source_mismatch;
+  logic       forwarded_close;          // checked below
 
-  assign mac_entry = mac_forward ? queued_mac : mac_rdata[mac_bank];
+  assign mac_entry = mac_forward ? {queued_reference, queued_fold} : mac_rdata[mac_bank];
   assign source_mismatch[0] = (mac_rdata[0][63:0] ^ update.value) != mac_rdata[0][127:64];
   assign source_mismatch[1] = (mac_rdata[1][63:0] ^ update.value) != mac_rdata[1][127:64];
-  assign source_mismatch[2] = (queued_mac[63:0] ^ update.value) != queued_mac[127:64];
+  assign source_mismatch[2] = (queued_fold ^ update.value) != queued_reference;
 
   always_ff @(posedge mac_clk) begin
     reference <= mac_entry[127:64];
     fold <= mac_entry[63:0] ^ update.value;
     mismatch <= mac_forward ? source_mismatch[2] : source_mismatch[mac_bank];
+    forwarded_close <= mac_forward & queued_last;
   end
 
   // WRITE RESPONSE
@@ -347,10 +358,27 @@ module mee_integrity #(
   assign b_push_error = queued_error;
 
   // CHECKS
+  // A run may begin from any state, so checks start only after three cycles of reset, by which
+  // the slices' own reset stages have acted as well.
+  logic [1:0] reset_cycles = '0;
+  logic       checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_cycles <= reset_cycles + 2'(reset_cycles != 2'd3);
+    end else begin
+      reset_cycles <= '0;
+    end
+    if (reset_cycles == 2'd3) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(stage2_valid && stage3_valid));
       assert (!(mac_write_valid && (mac_read_on[queued_tensor[0]])));
+      assert (!(stage3_valid && in_pass && forwarded_close));
     end
   end
 

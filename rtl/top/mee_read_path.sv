@@ -21,9 +21,12 @@ module mee_read_path #(
   output logic [4:0]             send_tag,
   output logic [1:0]             send_block,
   output logic [127:0]           send_data,
+  output logic                   send_bad,         // controller error on the beat
   output logic [3:0]             send_side,
+  input  logic [3:0]             write_line_open,  // write line part-way through on that slice
   output logic [3:0]             slice_offer,      // beat goes to that slice if its xf_ready is high
   output logic [3:0]             slice_claim,      // read beat waiting for that slice
+  output logic [3:0]             slice_line_open,  // read line part-way through on that slice
 
   input  logic                   rerr_push,
   input  logic [7:0]             rerr_push_id,
@@ -47,6 +50,7 @@ module mee_read_path #(
 );
 
   localparam int R_CAPACITY = R_DEPTH + 1;
+  localparam logic [1:0] RESP_OKAY = 2'd0;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
 
   // CONTROLLER R INPUT REGISTER
@@ -57,14 +61,14 @@ module mee_read_path #(
   logic [3:0]   head_slice_hot;
   logic [31:0]  head_tag_hot;
   logic [127:0] head_data;
-  logic [1:0]   head_resp;
+  logic         head_bad;
   logic [3:0]   count_slice_hot;
   logic [31:0]  count_tag_hot;
 
   // The beat-count select gets its own copy of the decoded slice and tag, because the other copy
   // has loads in every selection of the send decision.
   mee_skid #(
-    .WIDTH (209)
+    .WIDTH (208)
   ) u_mc_r (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -73,10 +77,10 @@ module mee_read_path #(
     .in_valid  (mc_rvalid),
     .in_ready  (mc_rready),
     .in_data   ({mc_rid, 4'd1 << mc_rid[6:5], 32'd1 << mc_rid[4:0], 4'd1 << mc_rid[6:5], 32'd1 << mc_rid[4:0],
-                 mc_rdata, mc_rresp}),
+                 mc_rdata, mc_rresp != RESP_OKAY}),
     .out_valid (head_valid),
     .out_ready (head_pop),
-    .out_data  ({head_id, head_slice_hot, head_tag_hot, count_slice_hot, count_tag_hot, head_data, head_resp}),
+    .out_data  ({head_id, head_slice_hot, head_tag_hot, count_slice_hot, count_tag_hot, head_data, head_bad}),
     .empty     ()
   );
 
@@ -133,8 +137,8 @@ module mee_read_path #(
 
   // The offer is made from registers only. xf_ready, the one slice output that must be used in
   // its own cycle, is taken last, outside this unit. A waiting read beat claims its slice, which
-  // keeps the write path off it. Such waits are rare, because the keystream is normally ready
-  // before the controller returns data.
+  // keeps the write path from starting a line there. It waits itself while a write line is
+  // part-way through on that slice, so that each slice takes one line at a time.
   assign offer_any = head_valid & credit_ok & !error_send & !(|hash_busy);
 
   always_comb begin
@@ -142,8 +146,8 @@ module mee_read_path #(
     for (int slice = 0; slice < 4; slice++) begin
       head_ready[slice] = |(line_ready[slice] & head_tag_hot);
       head_allocated = head_allocated | (head_slice_hot[slice] & |(allocated[slice] & head_tag_hot));
-      slice_offer[slice] = offer_any & head_slice_hot[slice] & head_ready[slice];
-      slice_claim[slice] = head_valid & head_slice_hot[slice];
+      slice_offer[slice] = offer_any & head_slice_hot[slice] & head_ready[slice] & !write_line_open[slice];
+      slice_claim[slice] = head_valid & head_slice_hot[slice] & !write_line_open[slice];
     end
   end
 
@@ -151,7 +155,8 @@ module mee_read_path #(
   assign head_stray = !head_allocated;
   assign send_tag = head_tag;
   assign send_data = head_data;
-  assign send_side = {1'b0, head_resp, 1'b1};
+  assign send_bad = head_bad;
+  assign send_side = {2'b00, head_bad, 1'b1};
 
   // Beats of a tag with no line in flight are left over from before a core reset, and are dropped.
   assign head_pop = send_valid | (head_valid & head_stray);
@@ -176,6 +181,7 @@ module mee_read_path #(
     if (!rst_n) begin
       beat_count <= '0;
       line_open <= 1'b0;
+      slice_line_open <= '0;
       error_active <= 1'b0;
       error_beat <= '0;
       credits <= 4'(R_CAPACITY);
@@ -189,6 +195,11 @@ module mee_read_path #(
       end
       if (send_valid) begin
         line_open <= send_block != 2'd3;
+      end
+      for (int slice = 0; slice < 4; slice++) begin
+        if (send_valid && head_slice_hot[slice]) begin
+          slice_line_open[slice] <= send_block != 2'd3;
+        end
       end
       if (error_send) begin
         error_active <= !error_last;
@@ -264,7 +275,7 @@ module mee_read_path #(
       if (xo_read[slice]) begin
         return_data <= xo_data[slice];
         return_id <= xo_noc_id[slice];
-        return_resp <= xo_side[slice][2:1];
+        return_resp <= xo_side[slice][1] ? RESP_SLVERR : RESP_OKAY;
         return_last <= xo_block[slice] == 2'd3;
       end
     end
@@ -274,7 +285,8 @@ module mee_read_path #(
   mee_fifo #(
     .WIDTH       (139),
     .DEPTH       (R_DEPTH),
-    .COUNT_WIDTH (4)
+    .COUNT_WIDTH (4),
+    .RESET_BITS  (3)
   ) u_noc_r (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -294,8 +306,24 @@ module mee_read_path #(
   assign r_done_id = noc_rid;
 
   // CHECKS
+  // A run may begin from any state, so checks start only after three cycles of reset, by which
+  // the slices' own reset stages have acted as well.
+  logic [1:0] reset_cycles = '0;
+  logic       checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_cycles <= reset_cycles + 2'(reset_cycles != 2'd3);
+    end else begin
+      reset_cycles <= '0;
+    end
+    if (reset_cycles == 2'd3) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert ((xo_read & (xo_read - 4'd1)) == 4'd0);
       assert (!((|xo_read) && delay_valid[2]));
     end

@@ -241,8 +241,24 @@ module mee_tensor_table (
   assign poison_read_open = bank_rdata[poison_bank][15:2] != '0;
 
   // CHECKS
+  // A run may begin from any state, so checks start only after three cycles of reset, by which
+  // the slices' own reset stages have acted as well.
+  logic [1:0] reset_cycles = '0;
+  logic       checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_cycles <= reset_cycles + 2'(reset_cycles != 2'd3);
+    end else begin
+      reset_cycles <= '0;
+    end
+    if (reset_cycles == 2'd3) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(cfg_write_valid && int_write_valid && cfg_write_tensor[0] == int_write_tensor[0]));
     end
   end

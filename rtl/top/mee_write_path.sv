@@ -24,6 +24,8 @@ module mee_write_path #(
   input  logic [3:0]             xf_ready,
   input  logic [3:0]             hash_busy,        // as of the previous cycle
   input  logic [3:0]             read_slice_claim, // read beat waiting for that slice
+  input  logic [3:0]             read_line_open,   // read line part-way through on that slice
+  output logic [3:0]             slice_line_open,  // write line part-way through on that slice
   output logic [3:0]             slice_offer,      // beat goes to that slice if its xf_ready is high
   output logic [4:0]             send_tag,
   output logic [1:0]             send_block,
@@ -107,8 +109,10 @@ module mee_write_path #(
 
   // BEAT SEND
   // A beat goes once its line's keystream is in the buffer and the slice can take it and hash
-  // it. A read beat waiting for the same slice goes first. As on the read path, the offer is
-  // made from registers and xf_ready is taken last.
+  // it. A line starts on a slice only when no read line is part-way through there and no read
+  // beat waits for it, and then keeps the slice to its last beat, so that each slice takes one
+  // line at a time. As on the read path, the offer is made from registers and xf_ready is taken
+  // last.
   logic [1:0]  beat;
   logic        line_bad;
   logic        beat_bad;
@@ -125,7 +129,9 @@ module mee_write_path #(
 
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
-      slice_offer[slice] = offer_any & head_ready[slice] & !hash_busy[slice] & !read_slice_claim[slice];
+      slice_line_open[slice] = (beat != 2'd0) & (head_slice == 2'(slice));
+      slice_offer[slice] = offer_any & head_ready[slice] & !hash_busy[slice] & !read_slice_claim[slice]
+                         & !read_line_open[slice];
     end
   end
 
@@ -215,7 +221,8 @@ module mee_write_path #(
   mee_fifo #(
     .WIDTH       (130),
     .DEPTH       (MCW_DEPTH),
-    .COUNT_WIDTH (4)
+    .COUNT_WIDTH (4),
+    .RESET_BITS  (2)
   ) u_mc_w (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -234,8 +241,24 @@ module mee_write_path #(
   assign mc_pop = mc_wvalid & mc_wready;
 
   // CHECKS
+  // A run may begin from any state, so checks start only after three cycles of reset, by which
+  // the slices' own reset stages have acted as well.
+  logic [1:0] reset_cycles = '0;
+  logic       checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_cycles <= reset_cycles + 2'(reset_cycles != 2'd3);
+    end else begin
+      reset_cycles <= '0;
+    end
+    if (reset_cycles == 2'd3) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert ((xo_write & (xo_write - 4'd1)) == 4'd0);
     end
   end

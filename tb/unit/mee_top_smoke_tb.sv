@@ -194,13 +194,16 @@ module mee_top_smoke_tb;
     $error("%s", message);
   endtask
 
-  // Handshake outputs must never be unknown once the first clock edges have passed the reset
-  // synchronizers, also while the resets are held.
+  // Handshake outputs, responses and last flags must never be unknown once the first clock edges
+  // have passed the reset synchronizers, also while the resets are held.
   always @(posedge core_clk) begin
     if (cycle > 4 && $isunknown({noc_awready, noc_wready, noc_arready, noc_bvalid, noc_rvalid, mc_awvalid, mc_wvalid,
                                  mc_arvalid, mc_bready, mc_rready, key_load_ready, poison_req_ready,
                                  poison_resp_valid})) begin
       fail("a handshake output is unknown");
+    end
+    if (cycle > 4 && $isunknown({noc_bresp, noc_rresp, noc_rlast, mc_wlast})) begin
+      fail("a response or last flag is unknown");
     end
   end
 
@@ -220,16 +223,20 @@ module mee_top_smoke_tb;
   int           lines_stored = 0;
   longint       first_mc_r_cycle = -1;
   logic [127:0] ciphertext [$];
+  logic [33:0]  error_line = '1;        // line whose beat error_beat is answered with SLVERR
+  int           error_beat = -1;
 
+  // Transfers count only from the reset's release, because a run may start in any state and the
+  // port gating acts only once the reset synchronizer has seen a clock edge.
   always @(posedge core_clk) begin
-    if (mc_awvalid && mc_awready) begin
+    if (mc_awvalid && mc_awready && core_rst_n) begin
       aw_queue.push_back({mc_awid, mc_awaddr});
       if (mc_awlen != 8'd3 || mc_awsize != 3'd4 || mc_awburst != 2'd1 || mc_awuser != {SLOT, TENSOR}) begin
         fail("controller AW has the wrong shape or user field");
       end
     end
 
-    if (mc_wvalid && mc_wready) begin
+    if (mc_wvalid && mc_wready && core_rst_n) begin
       write_line[128 * write_beat +: 128] = mc_wdata;
       ciphertext.push_back(mc_wdata);
       if (mc_wstrb != 16'hffff) begin
@@ -256,7 +263,7 @@ module mee_top_smoke_tb;
       mc_bresp <= 2'd0;
     end
 
-    if (mc_arvalid && mc_arready) begin
+    if (mc_arvalid && mc_arready && core_rst_n) begin
       ar_queue.push_back({mc_arid, mc_araddr});
     end
 
@@ -281,7 +288,7 @@ module mee_top_smoke_tb;
       mc_rvalid <= 1'b1;
       mc_rid <= ar_queue[0][46:40];
       mc_rdata <= memory[ar_queue[0][39:6]][128 * read_beat +: 128];
-      mc_rresp <= 2'd0;
+      mc_rresp <= (ar_queue[0][39:6] == error_line && read_beat == error_beat) ? 2'd2 : 2'd0;
       mc_rlast <= read_beat == 3;
     end else begin
       mc_rvalid <= 1'b0;
@@ -297,7 +304,7 @@ module mee_top_smoke_tb;
   int round_keys_seen = 0;
 
   always @(negedge core_clk) begin
-    if (u_dut.rk_valid) begin
+    if (u_dut.rk_valid && core_rst_n) begin
       round_keys_seen++;
       if (u_dut.rk_round == 4'd0 && u_dut.rk_data != TEST_KEY) begin
         fail($sformatf("round key 0 is %h", u_dut.rk_data));
@@ -369,34 +376,36 @@ module mee_top_smoke_tb;
   end
 
   always @(negedge core_clk) begin
-    if (u_dut.u_integrity.stage3_valid && u_dut.int_entry_open) begin
-      updates_checked++;
-      if (u_dut.int_entry != entry_shadow[u_dut.u_integrity.update.tensor]) begin
-        fail($sformatf("update of tensor %0d read entry %h, expected %h", u_dut.u_integrity.update.tensor,
-                       u_dut.int_entry, entry_shadow[u_dut.u_integrity.update.tensor]));
+    if (core_rst_n) begin
+      if (u_dut.u_integrity.stage3_valid && u_dut.int_entry_open) begin
+        updates_checked++;
+        if (u_dut.int_entry != entry_shadow[u_dut.u_integrity.update.tensor]) begin
+          fail($sformatf("update of tensor %0d read entry %h, expected %h", u_dut.u_integrity.update.tensor,
+                         u_dut.int_entry, entry_shadow[u_dut.u_integrity.update.tensor]));
+        end
+        if ({u_dut.u_integrity.reference, u_dut.u_integrity.fold}
+            != (mac_shadow[u_dut.u_integrity.update.tensor] ^ {64'd0, u_dut.u_integrity.update.value})) begin
+          fail($sformatf("update of tensor %0d read MAC entry %h, expected %h", u_dut.u_integrity.update.tensor,
+                         {u_dut.u_integrity.reference, u_dut.u_integrity.fold ^ u_dut.u_integrity.update.value},
+                         mac_shadow[u_dut.u_integrity.update.tensor]));
+        end
       end
-      if ({u_dut.u_integrity.reference, u_dut.u_integrity.fold}
-          != (mac_shadow[u_dut.u_integrity.update.tensor] ^ {64'd0, u_dut.u_integrity.update.value})) begin
-        fail($sformatf("update of tensor %0d read MAC entry %h, expected %h", u_dut.u_integrity.update.tensor,
-                       {u_dut.u_integrity.reference, u_dut.u_integrity.fold ^ u_dut.u_integrity.update.value},
-                       mac_shadow[u_dut.u_integrity.update.tensor]));
-      end
-    end
 
-    if (u_dut.u_integrity.result_advance) begin
-      if (u_dut.int_read_tensor == last_read_tensor && cycle - last_read_cycle < 4) begin
-        reads_after[cycle - last_read_cycle]++;
+      if (u_dut.u_integrity.result_advance) begin
+        if (u_dut.int_read_tensor == last_read_tensor && cycle - last_read_cycle < 4) begin
+          reads_after[cycle - last_read_cycle]++;
+        end
+        last_read_cycle = cycle;
+        last_read_tensor = u_dut.int_read_tensor;
       end
-      last_read_cycle = cycle;
-      last_read_tensor = u_dut.int_read_tensor;
-    end
 
-    if (u_dut.cfg_write_valid) begin
-      entry_shadow[u_dut.cfg_write_tensor] = u_dut.cfg_write_data;
-    end
-    if (u_dut.int_write_valid) begin
-      entry_shadow[u_dut.int_write_tensor] = u_dut.int_write_data;
-      mac_shadow[u_dut.int_write_tensor] = u_dut.u_integrity.queued_mac;
+      if (u_dut.cfg_write_valid) begin
+        entry_shadow[u_dut.cfg_write_tensor] = u_dut.cfg_write_data;
+      end
+      if (u_dut.int_write_valid) begin
+        entry_shadow[u_dut.int_write_tensor] = u_dut.int_write_data;
+        mac_shadow[u_dut.int_write_tensor] = u_dut.u_integrity.queued_mac;
+      end
     end
   end
 
@@ -406,6 +415,7 @@ module mee_top_smoke_tb;
   logic [127:0] r_data_of [256][4];
   int           r_beats_of [256];
   logic [1:0]   r_resp_of [256];
+  logic [1:0]   r_beat_resp_of [256][4];
   int           read_latency = -1;
 
   initial begin
@@ -417,13 +427,14 @@ module mee_top_smoke_tb;
   end
 
   always @(posedge core_clk) begin
-    if (noc_bvalid && noc_bready) begin
+    if (noc_bvalid && noc_bready && core_rst_n) begin
       b_seen[noc_bid] = 1'b1;
       b_resp_of[noc_bid] = noc_bresp;
     end
-    if (noc_rvalid && noc_rready) begin
+    if (noc_rvalid && noc_rready && core_rst_n) begin
       r_data_of[noc_rid][r_beats_of[noc_rid] % 4] = noc_rdata;
       r_resp_of[noc_rid] = r_resp_of[noc_rid] | noc_rresp;
+      r_beat_resp_of[noc_rid][r_beats_of[noc_rid] % 4] = noc_rresp;
       if (noc_rlast != (r_beats_of[noc_rid] % 4 == 3)) begin
         fail($sformatf("RLAST out of place for ID %0d", noc_rid));
       end
@@ -562,6 +573,7 @@ module mee_top_smoke_tb;
   logic [127:0] plaintext [LINES][4];
   logic         poison;
   logic         open;
+  logic [1:0]   expected_resp;
 
   initial begin
     for (int line = 0; line < LINES; line++) begin
@@ -654,6 +666,38 @@ module mee_top_smoke_tb;
     if (poison || open) begin
       fail($sformatf("after the read pass: poison %0d open %0d, expected 0 and 0", poison, open));
     end
+
+    // Read pass with a controller error on one beat: that NoC beat is SLVERR, the other beats
+    // still decrypt, and the line is counted without being folded, so the pass keeps poison.
+    open_pass(8'd202, 2'd1, LINES);
+    error_line = BASE[39:6] + 34'd3;
+    error_beat = 2;
+    for (int line = 0; line < LINES; line++) begin
+      send_ar(8'(32 + line), BASE + 40'(64 * line), {SLOT, TENSOR});
+    end
+    end_ar();
+    for (int line = 0; line < LINES; line++) begin
+      while (r_beats_of[32 + line] < 4) begin
+        @(posedge core_clk);
+      end
+      for (int beat = 0; beat < 4; beat++) begin
+        expected_resp = (line == 3 && beat == error_beat) ? 2'd2 : 2'd0;
+        if (r_beat_resp_of[32 + line][beat] != expected_resp) begin
+          fail($sformatf("read line %0d beat %0d: RRESP %0d, expected %0d", line, beat,
+                         r_beat_resp_of[32 + line][beat], expected_resp));
+        end else if (expected_resp == 2'd0 && r_data_of[32 + line][beat] != plaintext[line][beat]) begin
+          fail($sformatf("read line %0d beat %0d after a controller error: %h, expected %h", line, beat,
+                         r_data_of[32 + line][beat], plaintext[line][beat]));
+        end
+      end
+    end
+    repeat (40) @(posedge core_clk);
+    query_poison(poison, open);
+    if (!poison || open) begin
+      fail($sformatf("after the read pass with a controller error: poison %0d open %0d, expected 1 and 0",
+                     poison, open));
+    end
+    $display("read pass with a controller error done at cycle %0d", cycle);
 
     $display("%0d S-box inputs, %0d round keys, %0d updates checked, same-tensor reads 2 and 3 cycles apart: %0d and %0d",
              sbox_checked, round_keys_seen, updates_checked, reads_after[2], reads_after[3]);
