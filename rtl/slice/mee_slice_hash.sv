@@ -383,6 +383,7 @@ module mee_slice_hash (
   // Checks start once the reset has acted, so that a run from a random start state is judged only
   // from then on. The start value serves simulation alone, and synthesis drops the register because
   // nothing but the checks reads it.
+  logic [1:0] reset_cycles = '0;
   logic checks_on = 1'b0;
   logic beat_duplicate;
 
@@ -394,8 +395,15 @@ module mee_slice_hash (
     end
   end
 
+  // A single reset cycle from a random start can leave a neighbour's state unreset, so the
+  // checks wait for three
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      reset_cycles <= reset_cycles + 2'(reset_cycles != 2'd3);
+    end else begin
+      reset_cycles <= '0;
+    end
+    if (reset_cycles == 2'd3) begin
       checks_on <= 1'b1;
     end
   end
