@@ -7,13 +7,15 @@ in it and who had only the requirements and the plan. Each worked concrete
 cases through it, one looking at ordinary operation (O), one at limits,
 errors and mode changes (L) and one at the budgets (B). A second review of the
 revised plan found S1 to S6. Every finding has been fixed in the
-specification, and the last column names the testbench run (``+test=NAME``)
-or the run record that covers it. A later change of the architecture gets
-the same review, and its findings are added here.
+specification. Faults found later by the runs and by the protocol models are
+added as I1 to I4. The last column names the testbench run (``+test=NAME``),
+the run record (by its title) or the protocol model that covers each row. A
+later change of the architecture gets the same review, and its findings are
+added here.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 8 32 34 20
+   :widths: 6 8 30 32 24
 
    * - id
      - severity
@@ -26,28 +28,30 @@ the same review, and its findings are added here.
        before the next, about one line per 41 cycles (1.6 GB/s).
      - The NoC master gives each outstanding transaction of a direction its
        own ID. A reused ID still waits, so its order holds.
-     - ``workload`` (unique IDs), ``ordering`` (reused ID, order and
-       completion)
+     - ``workload`` (unique IDs), ``ordering`` (four reads and four writes on
+       one ID with the controller answering the first last)
    * - O2
      - high
      - The version commit of a write pass came up to about 18 cycles after
        the last line's B (27 with the hash unit busy), and lookups could
        starve it, so a read after the fence used the old version.
-     - A line's B leaves only once its table update is queued, a queued
-       write takes the port by the next cycle, and both tables forward to
-       the next update of the tensor. At most two cycles of stale window are
-       left (see S3).
-     - ``ordering`` (read one cycle after the last B), table-pipeline
-       protocol model
+     - A line's B leaves only once its table update stands in the table
+       write register, a queued write takes the port in the next cycle, and
+       both tables forward to the next update of the tensor. A read accepted
+       in or after the first cycle of the last B sees the committed version,
+       so no stale window is left after B.
+     - ``ordering`` (reads taken one to six cycles after the last B, all on
+       the new version), protocol models (``pipeline_base_no_window``)
    * - O3
      - high
      - An open carried in the W beat reached the table after the next AW's
        lookup, so the first lines of the pass used the old version and were
        not folded.
      - Operation and line count ride in the configuration AW and take effect
-       in AW order. Write-channel lookups never overtake write-channel table
-       writes.
-     - ``ordering`` (open, then a line in the next cycle)
+       in AW order. Write-channel lookups are stalled while a pass open is in
+       flight.
+     - ``ordering`` (a line in the cycle after its open), seeded fault of the
+       protocol models (AW lookup that does not wait behind an open)
    * - O4
      - high
      - R beats of two lines of one slice, interleaved by the controller,
@@ -55,21 +59,26 @@ the same review, and its findings are added here.
      - The controller is expected to return a line's beats together.
        Interleaved lines still decrypt correctly and are counted without
        being folded, so their pass keeps poison.
-     - ``controller`` (interleaved beats: plaintext correct, poison kept)
+     - ``controller`` (interleaved R beats of two lines of one slice),
+       ``random`` (seeds 3 and 32 found a pass line interleaved with a read
+       outside a pass), the slice's unit testbench (pairs of lines with
+       alternating beats)
    * - O5
      - medium
      - With the slice picked by address bits [7:6], a 1,024-byte row pitch
        sent every line to one slice (3.2 GB/s).
      - Lines go to the slices in rotation by arrival, skipping a slice with
        no free tag.
-     - ``workload`` (strided addresses)
+     - ``workload`` (1 KiB address stride)
    * - O6
      - low
      - Reads holding the keystream buffer's port for ten cycles left a
        finished wave with nowhere to go.
-     - The lanes hold while their output register is full, and a block that
-       has waited its bound takes the port.
-     - ``controller`` (back-to-back reads of one slice during waves)
+     - The lanes never hold. A data block that has waited four cycles for the
+       port lowers ``xf_ready`` until the lanes' output register is empty,
+       which takes at most eight cycles.
+     - ``controller`` (one slice's lines returned back to back while waves
+       run), the slice's unit testbench (drain of the output register)
    * - L1
      - high
      - A key reset during an install cleared the held key while the core was
@@ -78,22 +87,25 @@ the same review, and its findings are added here.
      - The core copies key and slot on the first synchronized request and
        acknowledges from its copy. After a key reset ``key_load_ready`` stays
        low until the acknowledge reads 0.
-     - ``reset_key`` (reset in each handshake cycle), ``keys``
+     - ``reset_key`` (a key reset in each cycle of a key handshake), ``keys``
    * - L2
      - high
      - Poison queries every cycle, or lookups streaming to one bank, kept a
        table write out of the port, so a close never landed and poison was
        polled forever.
-     - A queued table write takes the port by the next cycle, ahead of
+     - A queued table write takes the port in the next cycle, ahead of
        lookups and queries.
-     - ``poison`` (query every cycle during a close)
+     - ``poison`` (a query every cycle on the tensor and its bank neighbour
+       while passes close), protocol models (a query waits at most six
+       cycles)
    * - L3
      - medium
      - A request accepted but held by the same-ID wait during a key load was
        dispatched after the install and used the new key.
      - The install waits until the request unit holds no accepted request
        and every slice is empty. The specification states the worst wait.
-     - ``keys`` (key load while a reused-ID read is held)
+     - ``keys`` (a load while a read waits behind another of its ID), seeded
+       fault of the protocol models
    * - L4
      - medium
      - With reset synchronizers of scan flops, registered ready outputs stayed
@@ -101,8 +113,8 @@ the same review, and its findings are added here.
        lost.
      - Synchronizer stages are asynchronous-reset flops off the chains, and
        every valid and ready output is gated by the synchronizer output.
-     - ``reset_core``, ``reset_key``, ``reset_both`` (mid-transfer, first
-       access after the reset)
+     - ``reset_core``, ``reset_key``, ``reset_both``, and the port check of
+       every run (no transfer during a reset or the initialization)
    * - L5
      - medium
      - A bad strobe on beat 3 arrived after beats 0 to 2 had gone to the
@@ -110,15 +122,15 @@ the same review, and its findings are added here.
        stayed one high.
      - From the first bad beat the line goes out with strobes low, is
        answered with SLVERR and is counted without being folded.
-     - ``malformed`` (bad strobe on each beat)
+     - ``malformed`` (a bad strobe on each beat in turn)
    * - L6
      - high
      - A write outside a pass reused the table version, so rewriting a line
        repeated its keystream and put P1 XOR P2 on the bus.
      - A write outside an open write pass is answered with SLVERR and not
        forwarded.
-     - ``ordering`` (write outside a pass, second write pass on a new
-       version)
+     - ``ordering`` (writes outside a write pass and during a read pass, a
+       second write pass of the same plaintext with new ciphertext)
    * - B1
      - high
      - At two lanes a pad wave per pass open had no spare slot, and 16-line
@@ -126,7 +138,8 @@ the same review, and its findings are added here.
      - Three lanes, which also carry the mask block of S1 and leave a sixth
        of the wave capacity in hand. The specification states the cost of an
        open, and the workload reports a figure with opens in its window.
-     - ``workload`` (``cycles_per_line``, ``cycles_per_line_with_opens``)
+     - ``workload`` (``cycles_per_line``, ``cycles_per_line_with_opens``),
+       see the note below the table
    * - B2
      - high
      - A table S-box costs about 650 cells, which put two lanes at 38,000 to
@@ -136,23 +149,27 @@ the same review, and its findings are added here.
        corner before the slice is written, and the Vt mix is budgeted from
        it. The planned size is corrected from the first synthesis, not the
        function.
-     - lane timing run, first synthesis cell count, Vt share (run records)
+     - "Round lane timing and the S-box structure", "Slice fixes from the
+       top-level testbench" (39,954 cells synthesized), SLVT shares in
+       "Slice clock tree, routing and views" and "Top clock tree and
+       routing"
    * - B3
      - high
      - MAC-table macros of 84 um across the north strip left only M6 to carry
        about 1,000 wires over them (93% of its tracks, 140% with the NoC pins
        above).
      - Tensor table at the west edge, MAC table at the east edge, NoC
-       interface and data paths between them, and slice pins on the part of
-       their north edge that faces the middle.
-     - global route of the top with its congestion map (run record)
+       interface and data paths between them, and slice pins in the middle
+       of their north edges.
+     - "Top clock tree and routing" (global route and its congestion map)
    * - B4
      - low
      - A top dispatch register in front of the slice's input register put
        the last keystream block at the end of cycle 28, with no spare cycle.
      - The slice's input register is the dispatch register, driven from the
        table data register.
-     - ``latency`` (``request_to_keystream_cycles``)
+     - ``latency`` (``request_to_keystream_cycles``), the slice's unit
+       testbench (cycle of each wave and buffer write)
    * - S1
      - high
      - The XOR fold of line hashes missed tampering that touches two lines:
@@ -161,14 +178,14 @@ the same review, and its findings are added here.
      - Each line's hash is multiplied by a secret mask M = AES(K, mask block
        of tensor, version and address) before folding. This fifth block per
        line is why a slice has three lanes.
-     - ``passes`` (same flip in two lines, two lines swapped)
+     - ``passes`` (the same flip in two lines, two lines swapped)
    * - S2
      - high
      - Counter blocks repeated under one key across tensors (same version
        and address) and after a core reset (versions restart at 0).
      - The 9-bit tensor ID is part of the counter block, and every key
        loaded after a core reset must be new.
-     - ``passes`` and ``random`` (ciphertext against the reference model's
+     - ``passes`` and ``random`` (ciphertext against the testbench's own
        counter blocks), ``reset_core`` (slots unloaded after the reset). Key
        freshness is the root of trust's duty and is not testable here.
    * - S3
@@ -177,10 +194,9 @@ the same review, and its findings are added here.
        because its pad waited behind a busy slice.
      - The configuration packet's B is returned only after its pad is
        folded, and a pass's writes are complete when that B and every line's
-       B have returned. After the last of them the stale window is at most
-       two cycles.
-     - ``poison`` (pad delayed behind a busy slice), ``ordering`` (read
-       after the last B)
+       B have returned. No stale window is left after the last of them.
+     - ``poison`` (a pad that waits behind slices busy with reads),
+       ``ordering`` (reads right after the last B)
    * - S4
      - high
      - A second key load overwrote a key that was still waiting for its
@@ -188,7 +204,7 @@ the same review, and its findings are added here.
      - The core's acknowledge stays high until the pending key's install is
        complete, and ``key_load_ready`` stays low until the synchronized
        acknowledge has returned to 0.
-     - ``keys`` (second key load during an install)
+     - ``keys`` (two loads back to back)
    * - S5
      - medium
      - A key install changed H for lines that had been accepted but not yet
@@ -197,10 +213,59 @@ the same review, and its findings are added here.
        every tag of every slice is free, so every earlier line is hashed with
        the old H. Requests are held meanwhile, and the specification states
        the worst wait.
-     - ``keys`` (install with reads outstanding at the controller)
+     - ``keys`` (an install that waits for reads held at the controller)
    * - S6
      - medium
      - The poison query could not tell an unfinished check from a failed one.
      - ``poison_resp_open`` is returned with the poison bit from the same
        table read, and poison is final only when it is 0.
-     - ``poison`` (the pass-open bit)
+     - ``poison`` (the open bit before, during and after a pass)
+   * - I1
+     - medium
+     - Synthesis mapped each reset synchronizer's scan bypass onto an OA222
+       with the consensus term (pin OR stage 2). In functional mode the term
+       is redundant, but the raw reset pin then reached all 1,103
+       ``core_clk`` and 136 ``key_clk`` registers, and the crossing check
+       failed on 1,371 crossings.
+     - The bypass is instantiated as an INVx1 and an OA22x2 cell in the
+       reset synchronizer wrapper, so the pin reaches only the two stages
+       and the OA22.
+     - "Reset bypass and the crossing check at the top", sign-off's
+       crossing check
+   * - I2
+     - medium
+     - The top's 15 ``core_clk`` chains held up to 403 flops, over the
+       limit of 400, once the top's logic had grown past its estimate.
+     - The top has 24 chains of its own (23 on ``core_clk`` of 278 or 279
+       flops, one on ``key_clk`` of 135), and the scan ports are 152 bits
+       wide.
+     - "Top placement timing at SS" (floorplan and scan check), the scan
+       shift simulation
+   * - I3
+     - low
+     - Lines beyond a pass's count are not refused. A late result can land
+       in the tensor's next pass, whose fold then mismatches, so an intact
+       tensor stays poisoned.
+     - None in hardware, because no table tracks the lines of a pass. Such
+       lines are a programming error of the NoC master. The tensor stays
+       poisoned until a correct write pass and read pass, so the fault
+       fails safe. The specification and the integration notes state it.
+     - Not covered. No testbench run sends lines beyond the count, and the
+       protocol models leave them out.
+   * - I4
+     - medium
+     - A read sent before a configuration packet of its tensor was looked up
+       after the open. In a read pass it was folded as a line of the pass,
+       which closed one item early. Across a write pass it used either
+       version.
+     - The NoC master sends an open only when no read of the tensor is
+       outstanding, as the specification and the integration notes state.
+     - message model (its counterexample), not yet a testbench run
+
+For B1, the workload run passes at 4.28 cycles a line with the top RTL that
+the specification describes. The earlier top RTL, without the dispatch limit,
+measured 5.31 against the bound of 5.0 (record "Slice fixes from the
+top-level testbench"). That miss stays among the pending sign-off items until
+a whole sign-off run confirms the new figure. The ordering run still accepts the old
+version in the two cycles after the last B, as the plan's stale window did,
+which the built design does not use.

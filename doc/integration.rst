@@ -11,15 +11,34 @@ and the function, latencies and bounds in the specification.
 Placement and pins
 ==================
 
-The block is about 2:1 with its long edges north and south. The NoC port
-(``noc_*``) is on the north edge over the middle, the controller port
-(``mc_*``) on the south edge, and the key load (``key_load_*``) and poison
-query (``poison_*``) ports on the west edge. The controller is expected to
-abut the south edge, since its port budget is 380 ps, while the NoC router
-may be distant (500 ps).
+The block's die is 523.3 x 223.6 um (core 521.1 x 221.4 um), about 2.35:1
+with its long edges north and south. It is wider than 2:1 because the row of
+four slices sets its width and the tallest macro sets its height, as the
+specification derives (Top outline).
 
-Signals are routed up to M7 inside the block. The chip routes over it only on
-the layers that its LEF leaves free.
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - pins
+   * - north
+     - ``noc_*`` with ``core_clk`` and ``core_rst_n`` over the middle of the
+       edge, the scan pins of each slice's chains above that slice, and the
+       top's own chains with ``scan_mode`` and ``scan_en`` between the first
+       two slices
+   * - south
+     - ``mc_*`` over the middle half of the edge
+   * - west
+     - ``key_load_*``, ``poison_*``, ``key_clk`` and ``key_rst_n``, in the
+       band between the slice row and the tensor table
+
+The controller is expected to abut the south edge, since its port budget is
+380 ps, while the NoC router may be distant (500 ps). The budgets assume that
+each input is driven through a BUFx4 and each output loads 4 fF.
+
+Signals are routed up to M7 inside the block, and its supply grid runs on M7
+to M9. The chip routes over it only on the layers that its LEF leaves free.
 
 Clocks
 ======
@@ -31,7 +50,8 @@ Clocks
 - In the ``shift`` test mode both clocks run at 100 MHz from the tester.
 - The Liberty views time every port from its clock pin, with the block's
   insertion delay included, so the chip's tree can balance the port
-  registers against its own.
+  registers against its own. In the routed top the registers sit about
+  460 ps after the clock pin at SS (record "Top clock tree and routing").
 
 Resets
 ======
@@ -46,11 +66,11 @@ synchronizers, so the chip need not synchronize them.
 - A core reset abandons every transaction outstanding on the NoC and
   controller ports, which get no response. The NoC master's port toward the
   block and the controller must be reset with ``core_rst_n``, or must drop
-  their outstanding transactions with the block, since a response that
-  arrives after the reset has no defined outcome.
-- After a core reset no transfer completes for at least 258 ``core_clk``
-  cycles while the tables initialize. Every tensor is then closed and
-  poisoned, and every key slot is unloaded.
+  their outstanding transactions with the block. A controller response that
+  arrives after the reset for a tag with no line in flight is dropped.
+- After a core reset the ports take their first transfer 259 ``core_clk``
+  cycles after ``core_rst_n`` rises, once the tables have been initialized.
+  Every tensor is then closed and poisoned, and every key slot is unloaded.
 
 NoC master
 ==========
@@ -65,24 +85,34 @@ keep these rules:
   reused ID is served, but waits for the previous transaction with that ID,
   which costs a full round trip each time.
 - Every AW is presented without waiting for its W data to be taken, because
-  the block takes the W beats of a write only after its AW. An interconnect
-  that holds AW behind W deadlocks.
+  the block takes the W beats of a line only after its AW. W data is
+  presented without waiting for AW to be taken, because the block takes a
+  configuration packet's AW only together with its W beat. AXI4 requires
+  both, and an interconnect that holds one channel behind the other
+  deadlocks.
 - R beats of different IDs can be interleaved, as AXI4 allows.
 - A tensor is written in a write pass that writes each of its lines once,
   exactly as many as the line count of the configuration packet, under the
   slot that will later be used to read it. A line written twice in one pass
   repeats its keystream.
+- Lines beyond a pass's count are a programming error that the block does not
+  detect. Their results can land in the tensor's next pass, which then fails
+  its check, so the tensor stays poisoned until a correct write pass and read
+  pass.
+- An open is sent only when no read of the tensor is outstanding. A read sent
+  before the open can be looked up after it and join the pass.
 - The writes of a pass are complete when the configuration packet's B and
   every line's B have returned. In the base revision a read of the tensor
-  must be accepted no earlier than the third cycle after the last of these
-  B handshakes, which the command processor's 16-cycle fence covers. The ECO
-  revision drops this wait.
+  accepted in or after the cycle of the last of these B handshakes uses the
+  committed version, so no fence beyond that B is needed. A read issued
+  before that B may use the old version, and the ECO revision narrows this to
+  reads accepted five or more cycles before the B.
 - A read pass reads every line of the tensor once, and its reads are issued
   only after the configuration packet's B has returned.
 - A tensor must not be read while its write pass is open.
 - A pass cannot be aborted. A pass with missing lines keeps its tensor open
   and poisoned until a core reset.
-- A pass on one channel covers at most 16,382 lines of that channel.
+- A pass on one channel covers 1 to 16,382 lines of that channel.
 
 Controller
 ==========
@@ -90,10 +120,16 @@ Controller
 - The controller returns the four R beats of a line together. Lines may come
   back in any order. A line whose beats are interleaved with another line of
   the same slice still decrypts correctly, but its pass keeps poison.
+- R beats are taken in arrival order through one input register. A beat that
+  arrives before its line's keystream is ready holds the beats behind it, and
+  ``mc_rready`` falls once the skid entry behind it is full too.
 - It accepts 7-bit IDs (``{slice, tag}``), which are distinct for every
   outstanding transaction, and up to 128 outstanding lines.
-- It answers every write with one B and every read with four beats, with
-  ``mc_rlast`` on the fourth.
+- It answers every write with one B and every read with four beats. The block
+  does not use ``mc_rlast``.
+- A read beat with an error response reaches the NoC as SLVERR, and its line
+  is not folded, so a read pass that holds it keeps poison. A write with an
+  error response gets SLVERR on its NoC B and is still folded.
 - It is reset together with the block's core domain.
 
 Root of trust
@@ -114,7 +150,8 @@ Root of trust
   been installed, so it is loaded again.
 - The install holds new NoC requests until every outstanding line has
   finished, including reads still at the controller, so a key load costs
-  traffic for about the controller's latency.
+  traffic for about the controller's latency, plus about 30 cycles of
+  expansion and hash-key requests.
 
 DMA engine
 ==========
@@ -123,6 +160,8 @@ DMA engine
   Poison is final only when ``poison_resp_open`` is 0. A response with the
   open bit set means that the check is still running, and the query is
   repeated.
+- The query port takes one query at a time and answers within a few cycles,
+  since a query waits at most six cycles for the table.
 - A write pass leaves its tensor poisoned. Only a read pass over the whole
   tensor that matches its reference clears poison. The DMA engine's own read
   of the tensor can be that read pass, provided that the data is held until a
@@ -132,9 +171,10 @@ DMA engine
 Test
 ====
 
-- Full scan: 32 chains in each of the four slices and 16 of the top's own,
-  144 in all, each of at most 400 flops and in one clock domain. The port
-  mapping is in the interface specification.
+- Full scan: 32 chains in each of the four slices and 24 of the top's own
+  (23 on ``core_clk`` and one on ``key_clk``), 152 in all, each of at most
+  400 flops and in one clock domain. The port mapping is in the interface
+  specification.
 - ``scan_mode`` is static and 1 in every test mode. It bypasses the reset
   synchronizers, so the tester drives the resets directly.
 - Key material (held and copied keys, round keys in the key register, H and
@@ -144,17 +184,20 @@ Test
 Power
 =====
 
-The block's grid is on M7 and above and feeds each slice's M6 supply pins.
+The block's grid has rails on M1 and M2 and a mesh on M7 to M9, and feeds
+each slice's M6 supply pins from M7. Its supply pins are the M9 straps.
 Static IR drop is held to 2.0% at the top and 1.0% in each slice, so 3% per
 rail in all.
 
 We have assumed the bump positions for the top's grid, since the package's
-bump map is not known yet. VDD and VSS are fed on the top grid's highest layer
-at the points (50 + 100i, 50 + 100j) um from the lower-left corner of the
-core, for every i and j that fall inside it, with VDD where i + j is even and
-VSS where it is odd. The IR
-figures hold only for these positions, so the chip's real bump map must be
-checked against them.
+bump map is not known yet. Each rail has bumps of 16 um on a 43.2 um grid,
+with VDD and VSS offset by about half a pitch in both directions. Each bump
+feeds the M9 strap under it at three points 6 um apart. In die coordinates
+the VDD bumps are centred near x = 8.3 + 43.2i and y = 21.6 + 43.2j um
+(i = 0 to 11, j = 0 to 4), and the VSS bumps near x = 26.7 + 43.2i and
+y = 43.2 + 43.2j um (i = 0 to 11, j = 0 to 3). The IR figures hold only for these positions,
+so the chip's real bump map must be checked against them. No IR figure has
+been produced yet.
 
 Hand-off views
 ==============

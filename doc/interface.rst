@@ -55,11 +55,11 @@ Clocks, resets and test
      - scan shift enable
    * - ``scan_in``
      - in
-     - 144
+     - 152
      - scan chain inputs, see below
    * - ``scan_out``
      - out
-     - 144
+     - 152
      - scan chain outputs, see below, all 0 in the RTL
 
 .. list-table:: Scan chain bits
@@ -68,20 +68,22 @@ Clocks, resets and test
 
    * - bits
      - chains
-   * - [14:0]
+   * - [22:0]
      - the top's ``core_clk`` chains
-   * - [15]
+   * - [23]
      - the top's ``key_clk`` chain
-   * - [16+32s+31 : 16+32s]
+   * - [24+32s+31 : 24+32s]
      - ``scan_in`` and ``scan_out`` of ``u_slice`` s, for s = 0 to 3
 
-The chains are stitched in layout. In the RTL the top ties ``scan_out[15:0]``
+The chains are stitched in layout. In the RTL the top ties ``scan_out[23:0]``
 low and each slice ties its own ``scan_out`` low.
 
-After ``core_rst_n`` rises, no handshake completes on a ``core_clk`` port for
-at least 258 cycles (two cycles of reset synchronizer and 256 cycles of table
-initialization). After ``key_rst_n`` rises, ``key_load_ready`` stays low until
-the synchronized acknowledge from the core reads 0. The testbench waits for
+After ``core_rst_n`` rises, the first handshake on a ``core_clk`` port
+completes 259 cycles later (two cycles of reset synchronizer, 256 cycles of
+table initialization and one cycle for the registered ready). The ``reset_core``
+run of the testbench shows this for requests held at the ports from the reset
+onward. After ``key_rst_n`` rises, ``key_load_ready`` stays low until the
+synchronized acknowledge from the core reads 0. The testbench waits for
 ready in both cases.
 
 NoC port
@@ -236,8 +238,8 @@ cache, protection, QoS, region) are not ports of the engine.
    * - ``noc_rresp``
      - out
      - 2
-     - the controller's response for the beat, or 2 (SLVERR) for a refused
-       read
+     - 0 OKAY, or 2 SLVERR for a refused read and for a beat that the
+       controller answered with an error
    * - ``noc_rlast``
      - out
      - 1
@@ -256,8 +258,12 @@ port:
 - A write line with a bad strobe goes to the controller with strobes low from
   the first bad beat, and is answered SLVERR on B once the controller has
   answered it.
-- W beats are taken in AW order. The W beats of a write are taken only after
+- W beats are taken in AW order. The W beats of a line are taken only after
   its AW has been accepted.
+- A configuration packet's AW is taken only once its W beat is presented and
+  the W beats of every earlier write have been taken, and the packet takes
+  that beat in the same cycle. The master must therefore present W without
+  waiting for ``noc_awready``, as AXI4 requires.
 - The four R beats of a line come in block order with ``noc_rlast`` on the
   fourth. Beats of reads with different IDs can be interleaved with one
   another on ``noc_r``.
@@ -375,7 +381,8 @@ outstanding transaction and may reorder freely.
    * - ``mc_bresp``
      - in
      - 2
-     - any value other than OKAY makes the line's NoC response SLVERR
+     - any value other than OKAY makes the line's NoC response SLVERR, and
+       the line is still folded
 
 .. list-table:: Read address and data
    :header-rows: 1
@@ -416,8 +423,9 @@ outstanding transaction and may reorder freely.
    * - ``mc_rready``
      - out
      - 1
-     - held low before a beat could be dropped (a slice's hash buffer is
-       nearly full)
+     - low once the R input register and its skid entry both hold beats,
+       which wait for their keystream, for their slice, or while a slice's
+       hash buffer is nearly full
    * - ``mc_rid``
      - in
      - 7
@@ -429,14 +437,16 @@ outstanding transaction and may reorder freely.
    * - ``mc_rresp``
      - in
      - 2
-     - passed to ``noc_rresp`` with the beat
+     - any value other than OKAY gives SLVERR on that ``noc_r`` beat, and the
+       line is counted by its pass but not folded
    * - ``mc_rlast``
      - in
      - 1
-     - expected on the fourth beat
+     - expected on the fourth beat, not used (each tag counts its own beats)
 
 The controller is expected to return the four beats of a line together. The
-outcome when it does not is given under `Meeting requests`_.
+outcome when it does not is given under `Meeting requests`_. An R beat or a
+B response whose tag has no line in flight is dropped.
 
 Key load port
 =============
@@ -514,8 +524,10 @@ Poison query port
      - 1
      - 1 while a pass is open on the tensor (lines remaining not 0)
 
-Each accepted request gets one response, in request order. Both response bits
-come from the same tensor-table read. Poison is final only when
+Each accepted request gets one response. The port takes one query at a
+time, so ``poison_req_ready`` is low from the cycle after a request is taken
+until its response has been taken. Both
+response bits come from the same tensor-table read. Poison is final only when
 ``poison_resp_open`` is 0.
 
 Slice ports
@@ -648,9 +660,9 @@ enters a register of the slice and every output leaves one.
    * - ``xf_bad``
      - in
      - 1
-     - write beat without full strobes, or a later beat of such a line: the
-       line is not hashed and its result has ``res_error`` 1 and ``res_fold``
-       0
+     - write beat without full strobes or a later beat of such a line, or
+       a read beat with a controller error. The line is not hashed, and its
+       result has ``res_error`` 1 and ``res_fold`` 0.
    * - ``xf_side``
      - in
      - 4
@@ -659,7 +671,8 @@ enters a register of the slice and every output leaves one.
      - out
      - 1
      - registered, 1 when a beat presented in this cycle is taken, and low
-       only when a block that has waited its bound takes the buffer port
+       from the cycle after a data block has waited four cycles for the
+       buffer port until the lanes' output register holds no data block
    * - ``ks_ready``
      - out
      - 32
@@ -668,8 +681,8 @@ enters a register of the slice and every output leaves one.
    * - ``hash_busy``
      - out
      - 1
-     - registered, set while the ciphertext buffer has fewer than 8 free
-       beat slots
+     - registered, set while the ciphertext buffer has fewer than 8 of its
+       16 beat entries free
    * - ``xo_valid``
      - out
      - 1
@@ -765,12 +778,20 @@ The top and the slice keep these rules:
 - The top dispatches a tag again no earlier than the cycle after its
   ``tag_free`` pulse.
 - The top presents a beat on ``xf_*`` only for a tag whose ``ks_ready`` bit
-  is set, and only while ``xf_ready`` is 1.
-- The beats of one line arrive in block order 0 to 3. Beats of different
-  lines of one slice may interleave, in which case the slice marks both lines
-  unhashable (``res_fold`` 0) and still XORs them correctly.
-- ``hash_busy`` leaves a margin of 8 beats for beats already in flight, and
-  while it is set the top sends this slice no beat that needs hashing.
+  is set, and only while ``xf_ready`` is 1. It takes ``ks_ready`` and
+  ``hash_busy`` through a register of its own, and uses only ``xf_ready`` in
+  its own cycle.
+- The beats of one line arrive in block order 0 to 3. The slice judges
+  interleaving for each direction on its own. A beat of another line of the
+  same direction, in a pass or not, before a line's block 3 marks both lines
+  unhashable (``res_fold`` 0), and the slice still XORs them correctly. Read
+  and write beats may alternate without effect. The top sends write lines one
+  at a time, and it does not start a write line on a slice while a read line
+  is part-way through there or the reverse, so only a controller that
+  interleaves read lines makes lines unhashable.
+- ``hash_busy`` leaves a margin of 8 beats for beats already in flight, one of
+  them for the top's register. While it is set the top sends no read beat to
+  any slice and no write beat to this slice.
 
 Meeting requests
 ================
@@ -789,18 +810,25 @@ testbench must accept every outcome listed.
        in any cycles
      - AW order holds. The later one sees the table write of the earlier,
        so a line sent in the cycle after an open belongs to the pass.
-   * - open of a read pass and a read of the tensor before the packet's B
-     - Free. A read that sees the tensor before the open is decrypted but
-       not folded, and the pass then waits for a line that never comes. The
-       reads of a read pass must follow the packet's B.
-   * - lookup of the tensor and a queued table write (a close)
-     - In the base revision the lookup may see the entry before the write,
-       within the stale window given in the specification (Completion of a
-       write pass). In the ECO revision it sees the write.
-   * - open within the stale window of the previous close
-     - Free in the base revision, where the open is either refused with
-       SLVERR (the pass still looks open) or accepted. In the ECO revision it
-       is accepted.
+   * - open of a pass and a read of the tensor that is outstanding when the
+       packet is sent, or is sent before the packet's B
+     - Free, and outside the protocol. The read can be looked up before or
+       after the open. Before a read-pass open it is decrypted but not
+       folded, and the pass then waits for a line that never comes. After it
+       the read is counted and folded as a line of the pass, which closes one
+       item early. Across a write pass it is decrypted with either version.
+       The NoC master sends an open only when no read of the tensor is
+       outstanding, and the reads of a read pass only after the packet's B.
+   * - read of the tensor and the close of a write pass
+     - A read accepted after the pass's last B uses the committed version.
+       One accepted before it may use the version before the close. The
+       specification (Completion of a write pass) gives the cycles for the
+       base and the ECO revision.
+   * - open sent before the previous write pass's last B
+     - Free. An open looked up before the closing result's table read finds
+       the pass open and is refused with SLVERR. One looked up later waits
+       until the close is written and is then taken. An open sent after the
+       last B is never refused.
    * - open while a pass is open
      - SLVERR, nothing changes, and the open pass goes on.
    * - two results of one tensor, from any slices, in any cycles
@@ -808,17 +836,20 @@ testbench must accept every outcome listed.
        order, and the pass closes on its last item, which may be the pad or
        any line.
    * - more lines than the count
-     - The pass closes after count + 1 results, whichever come first. A
-       result that arrives after the close changes nothing, and a write's B
-       is then SLVERR. A write looked up after the close is refused. A late
-       result can also land in the tensor's next pass if that is already
-       open. The tensor's next check can therefore fail.
+     - A programming error of the NoC master, which no hardware tracks. The
+       pass closes after count + 1 results, whichever come first. A result
+       that arrives while no pass is open changes nothing, and a write's B is
+       then SLVERR. A write looked up after the close is refused. A result
+       that arrives after the tensor's next pass has opened is folded into
+       that pass, whose check then fails, so the tensor stays poisoned until
+       a correct write pass and read pass.
    * - fewer lines than the count
      - The pass stays open and the tensor poisoned, and opens are refused,
        until the missing items arrive or a core reset.
    * - line after its pass has closed
-     - Write: SLVERR, not forwarded. Read: decrypted with the table version,
-       not folded.
+     - Write: SLVERR, not forwarded. This includes a write line looked up in
+       the cycle in which the close is queued or the cycle before. Read:
+       decrypted with the table version, not folded.
    * - write during a read pass
      - SLVERR, not forwarded.
    * - read during a write pass
@@ -869,11 +900,12 @@ testbench must accept every outcome listed.
    * - R beats of two lines interleaved by the controller
      - Lines of different slices (``mc_rid[6:5]``) are unaffected. Within
        one slice both lines are decrypted correctly but counted without
-       being folded, so a pass that holds them keeps poison. The interleaving
-       also appears on ``noc_r``.
+       being folded, whether or not each is in a pass, so a pass that holds
+       either keeps poison. The interleaving also appears on ``noc_r``.
    * - a controller response with an ID that has nothing outstanding
-     - Outside the protocol, with no defined outcome. It can only follow a
-       core reset that did not reset the controller.
+     - Outside the protocol. It can only follow a core reset that did not
+       reset the controller. An R beat or a B response whose tag has no line
+       in flight is dropped.
 
 .. list-table:: On one key slot
    :header-rows: 1
@@ -904,10 +936,17 @@ testbench must accept every outcome listed.
 
    * - requests
      - outcome
-   * - table write and a lookup or poison query on one bank
-     - The write goes first, no later than the cycle after it is queued. The
-       lookup or query waits.
-   * - two lookups, or a lookup and a query, on one bank in one cycle
-     - Free order. One waits.
+   * - table write and a lookup, integrity read or poison query on one bank
+     - The write goes first, in the cycle after it is queued. The others
+       wait.
+   * - integrity read and a lookup on one bank
+     - The integrity read goes first, and the bank takes no lookup in the
+       next cycle either.
+   * - AW and AR lookups in one cycle
+     - One lookup a cycle for both channels. When both wait, the preference
+       changes every cycle.
+   * - a lookup and a poison query on one bank
+     - The lookup goes first, unless the query has waited three cycles. A
+       query waits at most six cycles for the port.
    * - configuration packet and lines on the W channel
      - W beats follow AW order. The packet's single beat is dropped.

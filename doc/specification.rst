@@ -183,8 +183,9 @@ in the ciphertext, so the same bit flip made in two lines of one tensor adds
 the same term twice and cancels, and swapping the ciphertexts of two lines
 leaves the XOR of their hashes unchanged. With a secret mask per line, each
 change is multiplied by a different unknown value, so such pairs no longer
-cancel. The mask costs a fifth AES block per line, which is why each slice
-has three round lanes (see `Throughput`_).
+cancel. The mask costs a fifth AES block for every line in a pass, which is
+why each slice has three round lanes (see `Throughput`_). A line outside a
+pass is never hashed and takes only its four keystream blocks.
 
 Fold and close
 --------------
@@ -193,15 +194,19 @@ The fold of a pass is the XOR of the line values of its hashed lines and of
 the pad P of the pass. The pad is AES of the pad-domain block of the tensor
 and the pass's version, so the fold cannot be computed without the key. It is
 folded like a line, and a pass closes after its line count plus one item, in
-any order.
+any order. A line that is counted but not folded contributes 0.
 
 - At the close of a write pass the fold becomes the reference MAC and the
   version is committed (table version plus one).
 - At the close of a read pass poison is cleared if the fold equals the
   reference MAC and kept otherwise.
 
+The close also clears the running fold, and so does the table
+initialization after a core reset, so every pass starts from 0 and the open
+writes the tensor table alone.
+
 A write pass leaves poison set, so a tensor is released only after a read
-pass over all of its lines has matched.
+pass that matches its reference has closed.
 
 Tables
 ======
@@ -242,18 +247,54 @@ bit 0 (bank = tensor[0], row = tensor[8:1]).
      - fold of the last closed write pass
    * - [63:0]
      - running fold
-     - fold of the open pass
+     - fold of the open pass, 0 when no pass is open
 
 A pass is open exactly when lines remaining is not 0. After a core reset the
 top writes every entry of both tables (version 0, lines 0, mode 0, poison 1,
 MAC and fold 0), one row of each bank a cycle, which takes 256 cycles.
 
-Table writes take a macro's single port ahead of lookups and poison queries,
-and a queued table write is written no later than the cycle after it is
-queued. A read-modify-write on either table forwards its result to the next
-one on the same tensor, so results that meet on a tensor are applied one
-after the other. A lookup of the write channel never overtakes a table write
-made by the write channel.
+Port of a tensor-table bank
+---------------------------
+
+Each bank has one access a cycle. The accesses are served in this order:
+
+#. the table write register, loaded in the previous cycle by a pass open or
+   an integrity update,
+#. an integrity read,
+#. a poison query that has waited three cycles,
+#. a lookup of the request unit,
+#. any other poison query.
+
+A queued table write therefore takes its bank in the cycle after it is
+queued, ahead of every read. The lookup port of a bank is also closed in the
+cycle after an integrity read of that bank. A pass open is queued two cycles
+after its lookup and an integrity update three cycles after its read, so the
+two writers never queue into one bank in the same cycle.
+
+The request unit makes one lookup a cycle for the AW and AR channels
+together. When both channels wait, the preference changes every cycle.
+
+A lookup reads the macro as it stands. It does not see a table write queued
+in its read cycle or later, and in the base revision nothing forwards such a
+write to it. The consequences are given under `Order at the table`_ and
+`Completion of a write pass`_.
+
+Integrity read-modify-write
+---------------------------
+
+The integrity unit takes one slice result at a time and reads the tensor
+entry and the MAC entry of its tensor in the same cycle. Its reads are at
+least two cycles apart. The update is formed beside the MAC table, registered
+there, and queued into the tensor table's write register one cycle later,
+together with the MAC write. The MAC table is written only by the integrity
+unit.
+
+A read two or three cycles behind an update of the same tensor takes that
+update from the update register, and a read that meets a pass open queued in
+its own cycle takes the open's entry from the table write register. A read
+four cycles behind finds its bank taken by the write and reads the macro in
+the next cycle. Results that meet on a tensor are therefore applied one after
+the other, each exactly once.
 
 Passes
 ======
@@ -264,6 +305,10 @@ so it takes effect in AW order with the writes around it. Its single W beat
 carries nothing and is dropped. The packet's field layout is given in the
 interface specification (Configuration packets).
 
+The packet's AW is taken only when its W beat is already in the W input
+register, the W beats of every earlier write have gone, and no earlier AW is
+still between its lookup and its decision. It then takes its W beat with it.
+
 Opening a pass
 --------------
 
@@ -271,8 +316,9 @@ An open that is not refused:
 
 - writes the tensor entry with lines remaining = count + 1, the pass mode and
   poison 1, leaving the version as it is,
-- clears the running fold,
 - dispatches a pad request for the tensor to a slice, with the packet's ID.
+
+The running fold is already 0 (see `Fold and close`_).
 
 The packet's B is returned only after its pad has been folded and that table
 update queued. The pad can wait behind a busy slice, and without this rule a
@@ -298,6 +344,26 @@ write pass could close long after the B of its last line.
      -
    * - write pass while the version is 2^48 - 1
      - the pass version would wrap
+
+Order at the table
+------------------
+
+These rules keep the write channel in order with its own table writes:
+
+- An AW waits in its input register while a configuration packet is between
+  its lookup and its decision. It is stalled, not forwarded, and looks the
+  tensor up once the open's table write has been queued, so a line sent in
+  the cycle after its open belongs to the pass.
+- A pass open waits while an integrity update of its tensor is between its
+  table read and its table write, and then reads the entry with the update
+  written. An open looked up before the closing result's table read still
+  finds the pass open and is refused.
+- A write line whose lookup missed a write-pass close of its tensor (queued
+  in the lookup's read cycle or the next) is answered as a line outside a
+  pass, with SLVERR, and is not forwarded.
+
+Reads have no such checks. A read and an open of the same tensor are ordered
+only by the NoC master (see `Reads around an open`_).
 
 Lines in a pass
 ---------------
@@ -327,12 +393,41 @@ with SLVERR and not forwarded.
 
 Strobes are checked beat by beat. From the first beat of a write line without
 full strobes, that beat and the rest go to the controller with strobes low.
-The line is answered with SLVERR and is counted by its pass but not folded,
-so the pass closes and its later read check fails.
+The line is answered with SLVERR and is counted by its pass but not folded.
+The pass therefore closes without it, and its reference MAC leaves the line
+out. A later read pass that reads the line keeps poison, but a read pass over
+only the other lines, with its count set to match, can clear poison.
+
+A controller error on a read beat (``mc_rresp`` not OKAY) is returned to the
+NoC as SLVERR on that beat, and the line is counted but not folded, so a read
+pass that holds it keeps poison. A controller error on a write (``mc_bresp``
+not OKAY) makes the line's B SLVERR, and the line is still folded.
 
 A line whose R beats from the controller are interleaved with those of
-another line of the same slice is still decrypted correctly, but is counted
-without being folded, so its pass keeps poison set.
+another read line of the same slice, in a pass or not, is still decrypted
+correctly, but is counted without being folded, so its pass keeps poison set.
+
+Reads around an open
+--------------------
+
+A read and a configuration packet of the same tensor travel on different
+channels, so a read sent before the packet can be looked up after the open.
+In a read pass such a read is counted and folded as a line of the pass, which
+then closes one item early, and across a write pass it is decrypted with
+either version. The NoC master must therefore send an open only when no read
+of the tensor is outstanding, and send the reads of a read pass only after
+the packet's B.
+
+Lines beyond the count
+----------------------
+
+Sending more lines in a pass than its count is a programming error of the
+NoC master, and no hardware tracks it. The pass closes after count + 1
+results, whichever come first. A result that arrives when no pass is open
+changes nothing, and a write line's B is then SLVERR. A result that arrives
+after the tensor's next pass has opened is folded into that pass, whose fold
+then mismatches, so the tensor stays poisoned until a correct write pass and
+read pass.
 
 Results
 -------
@@ -346,7 +441,7 @@ integrity unit, which applies it as follows.
 
    * - tensor state
      - action
-   * - lines remaining = 0 (closed meanwhile)
+   * - lines remaining = 0 (no pass open)
      - nothing changes, and a write line's or packet's B is SLVERR
    * - lines remaining > 1
      - fold ^= value if the result is foldable, lines remaining -= 1
@@ -354,29 +449,40 @@ integrity unit, which applies it as follows.
      - as above, after which the pass closes (see `Fold and close`_)
 
 The B of a write line in a pass needs both the controller's B for the line
-and the result's table update. It is returned after that update has been
-queued, and it is SLVERR after a bad strobe or a controller error.
+and the result's table update. The integrity unit pushes it into the B queue
+in the cycle in which the update is queued into the table write register, so
+it reaches ``noc_b`` two cycles after that at the earliest. It is SLVERR
+after a bad strobe or a controller error.
 
 Completion of a write pass
 --------------------------
 
 The writes of a pass are complete when the configuration packet's B and the
 B of every line have returned. Each of these is sent only after its own table
-update is queued, so by the last of them the close has been queued too.
+update stands in the table write register, so by the last of them the close
+has been queued too.
 
-In the base revision a lookup does not see a table write that is still
-queued. A read of the tensor whose ``noc_ar`` handshake falls in the cycle of
-the pass's last B handshake, or in either of the two cycles after it, can
-still use the version from before the close. A read accepted in the third
-cycle after that B or later uses the committed version. The same holds for
-every other lookup of the tensor in that window, configuration packets and
-poison queries included. This stale window of at most two cycles is covered
-today by the command processor's 16-cycle fence between a tensor's last write
-and its next read.
+In the base revision a read of the tensor whose ``noc_ar`` handshake falls in
+or after the first cycle in which the pass's last B is valid on ``noc_b``
+always uses the committed version. The stale window after B is 0 cycles. The
+reason is in the timing of the close. It is queued in some cycle q, takes the
+port in q+1, and its B is valid in q+2 at the earliest. A read accepted in
+q or later is looked up in q+2 or later, after the write.
 
-The ECO revision removes the window. A lookup that matches a table write
-still in flight takes that write's version, line count and poison bit, by a
-bypass at the tensor-table read data.
+A read accepted before cycle q is looked up before the write and can still
+use the old version. Such a read is issued before the last B, and it is the
+case that the command processor's 16-cycle fence between a tensor's last
+write and its next read guards against. The same holds for a configuration
+packet of the tensor, which then finds the pass open and is refused, unless
+it is held by the rules under `Order at the table`_.
+
+The ECO revision adds a bypass at the tensor-table read data. A lookup that
+matches a table write still in flight, in the table write register or in the
+integrity unit's update register, takes that write's version, line count and
+poison bit. Every lookup then sees every table write queued up to the cycle
+in which its table data register is loaded. Reads accepted in q-2 and q-1
+then use the committed version too, and only a read accepted five or more
+cycles before the last B can miss the close.
 
 Keys
 ====
@@ -410,13 +516,16 @@ Install
 
 The install runs in this order:
 
-#. ``noc_awready`` and ``noc_arready`` are held low.
+#. ``noc_awready`` and ``noc_arready`` go low. Because they are registered,
+   the install waits three cycles for requests already on their way.
 #. The top waits until the request unit holds no accepted request and every
    tag of every slice is free.
-#. The key is expanded, one round key a cycle with four S-boxes, and each
-   round key is broadcast to all four slices (11 cycles).
-#. One hash-key request is dispatched to each slice, which computes H for the
-   slot.
+#. A registered start cycle begins the key expansion. Each round key takes
+   two cycles, because the expansion's S-boxes are split by a register
+   (``mee_key_sbox``), so the eleven round keys take 21 cycles. Each is
+   broadcast to all four slices in the cycle it is formed.
+#. One hash-key request is dispatched to each slice, one a cycle, and each
+   slice computes H for the slot.
 #. The slot is marked loaded and the ports reopen.
 
 Requests accepted before the install use the old key, and those accepted
@@ -431,8 +540,9 @@ NoC, and a write tag only after the controller's B. The install therefore
 waits for every read and write outstanding at the controller, up to 128
 lines, and for the NoC master to take their R beats and B responses. After
 the last of these it adds at most the hash and fold of the last line, the
-11 expansion cycles and the hash-key dispatch. W beats, R beats, B responses
-and poison queries continue while the install waits.
+start cycle, 21 cycles of expansion and four cycles of hash-key dispatch.
+W beats, R beats, B responses and poison queries continue while the install
+waits.
 
 Loading a slot that an open pass uses makes that pass fail its check, since
 its later lines are encrypted and hashed under the new key.
@@ -441,23 +551,34 @@ Poison query
 ============
 
 The DMA engine asks for a tensor's state through the ``poison_*`` port. The
-request is read through the tensor table's arbiter, and the response returns
+request is read through the tensor table's port, and the response returns
 the poison bit and an open bit (lines remaining is not 0) from that same
 table read. Poison is final only when the open bit is 0. A response with the
 open bit set means that the pass has not finished, not that it has failed.
 
+The port holds one query at a time, from its request until its response is
+taken. A query waits at most six cycles for the table port, because after
+three cycles it goes ahead of lookups.
+
+Lookups have no such bound. An integrity read holds the port in its cycle
+and closes the lookup port of its bank in the next, so results of one bank
+arriving every two cycles keep that bank's lookups out until the burst ends.
+The burst is limited by the results in flight, and at the target rate results
+arrive about every four cycles.
+
 Pipeline
 ========
+
+The tables below count in ``core_clk`` cycles from a handshake in cycle 0.
+Each row names the work done in the cycle and the register loaded at its end.
 
 Request to keystream
 --------------------
 
-The first table gives the uncontended path from a read or write request to
-the line's last keystream block. Each stage names the register loaded at the
-end of the cycle. A wave is a group of up to three blocks of one key slot
-that run ten rounds together in the slice's three lanes, one round a cycle.
+A wave is a group of up to three blocks of one key slot that run ten rounds
+together in the slice's three lanes, one round a cycle.
 
-.. list-table:: NoC request to the line's last keystream block (bound 29)
+.. list-table:: NoC request to the line's keystream (bound 29), uncontended
    :header-rows: 1
    :widths: 15 85
 
@@ -466,35 +587,50 @@ that run ten rounds together in the slice's three lanes, one round a cycle.
    * - 0
      - ``noc_ar`` or ``noc_aw`` handshake, NoC input register
    * - 1
-     - tensor-table address, with the ID, slot and tag checks in parallel
+     - tensor-table read, with the ID, slot and tag checks in parallel
    * - 2
      - table data register (the ECO bypass mux stands in front of it)
    * - 3
-     - slice input register, driven from the table data register and the tag
-       allocation
+     - decision and dispatch, slice input register
    * - 4
-     - wave issue, round keys 0 and 1 read
+     - blocks taken into the wave staging
    * - 5
+     - wave issue, round keys 0 and 1 read
+   * - 6
      - prewhitening (counter block XOR round key 0), key register
-   * - 6-15
-     - first wave: blocks 0, 1 and 2
-   * - 16-25
-     - second wave: block 3, the line mask and one block of the next queued
-       request of the slot (round keys read from cycle 14)
-   * - 26-27
-     - keystream buffer writes of block 3 and the next request's block
+   * - 7-16
+     - first wave, rounds 1 to 10 of blocks 0, 1 and 2, into the lanes'
+       output register at the end of cycle 16
+   * - 15-16
+     - second wave issued and prewhitened
+   * - 17-19
+     - keystream buffer writes of blocks 0, 1 and 2
+   * - 17-26
+     - second wave, block 3 and the line mask (a line outside a pass has no
+       mask, and its wave can take blocks of the next request of its slot)
+   * - 27
+     - keystream buffer write of block 3, the tag's ``ks_ready`` bit
    * - 28
-     - ``ks_ready`` of the tag visible at the top
+     - registered copy of ``ks_ready`` at the top
+   * - 29
+     - first beat of the line offered to the slice on ``xf_*``
 
-The last data block is written by the end of cycle 27 at the latest, so
-``ks_ready`` is seen in cycle 28. The top has no dispatch register of its own,
-and the slice's input register takes that role. A register added anywhere on
-this path uses one of the cycles left to the bound.
+The top has no dispatch register of its own, and the slice's input register
+takes that role. The read path takes ``ks_ready`` through one register at
+the top, so that its beat decision starts from flops beside the data path and
+not from slice pins up to 400 um away. That register costs one cycle. A
+controller beat taken in cycle 28 or later is offered to the slice without
+waiting, which is the figure that the testbench reports (see `Measurement`_).
 
-The lanes' output register must take a whole wave at once (three blocks),
+The slice's unit testbench counts from the cycle after the handshake. In its
+numbers the last data block is written in cycle 26 and ``ks_ready`` is high
+from cycle 27.
+
+The lanes' output register takes a whole wave at once (three blocks),
 because the second wave loads its prewhitened blocks in the same cycle that
-the first wave finishes. The mask goes to the hash unit and not to the
-buffer.
+the first wave finishes. Masks and pads leave it at once for the
+slice's per-tag store, and hash keys for the H registers. Data blocks wait for
+the keystream buffer's port (see `Keystream buffer port`_).
 
 Controller read beat to plaintext
 ---------------------------------
@@ -520,12 +656,15 @@ Controller read beat to plaintext
 
 Plaintext is on ``noc_rdata`` in cycle 6, so this path has no spare cycle.
 
+R beats enter through one input register with a skid entry, in the order the
+controller returns them. A beat whose keystream is not yet ready holds the
+beats behind it, and ``mc_rready`` falls once the skid entry is also full.
+
 Measurement
 -----------
 
-The testbench measures both latencies at the ports, counting in ``core_clk``
-cycles, where the cycle of a handshake is the one at whose end valid and ready
-are both high.
+The testbench measures both latencies at the ports, where the cycle of a
+handshake is the one at whose end valid and ready are both high.
 
 - Read beat to plaintext: the cycle of a ``noc_r`` beat minus the cycle of
   the ``mc_r`` handshake of the same beat, for a beat whose keystream is
@@ -534,18 +673,35 @@ are both high.
   cycle of the line's first ``noc_r`` beat minus the cycle of its ``noc_ar``
   handshake minus the read-beat latency above. It must be at most 29.
 
-The second figure can only overstate the keystream latency, because a beat
-that waits before the controller input register adds its wait. The stages
-above give 27 or 28, depending on whether the top sends the waiting beat on
-the first cycle that ``ks_ready`` is visible or one cycle later.
+The latency run of the top-level testbench reports 28 and 6 (record "Top
+placement timing at SS"). The first figure can only overstate the keystream
+latency, because a beat that waits before the controller input register adds
+its wait.
 
 Write path
 ----------
 
-W beats are taken in AW order. A beat waits until its line's keystream is in
-the slice's buffer, then passes through the slice's XOR like a read beat, and
-its ciphertext goes to ``mc_w`` and into the slice's hash unit. The top sends
-a slice one line's ciphertext at a time. No latency bound applies to writes.
+W beats are taken in AW order. A beat goes to the slice once its line's
+keystream is in the slice's buffer, the slice does not report ``hash_busy``
+and the controller W queue has room. It passes through the slice's XOR like a
+read beat, and its ciphertext goes to ``mc_w`` and into the slice's hash
+unit. No latency bound applies to writes.
+
+The top never mixes two lines on one slice. A write line starts on a slice
+only when no read line is part-way through there and no read beat waits for
+it, and it keeps the slice until its fourth beat. A read beat waits while a
+write line is part-way through on its slice.
+
+Keystream buffer port
+---------------------
+
+The keystream buffer has one port. A beat in the slice's keystream request
+register reads it, and otherwise the data block at the head of the lanes'
+output register is written. The lanes never hold. A data block that has
+waited four cycles for the port lowers ``xf_ready`` from the next cycle until
+the output register holds no more data blocks, so every block is written
+within eight cycles of leaving the lanes and the register is empty before the
+next wave finishes.
 
 Throughput
 ==========
@@ -554,39 +710,55 @@ The target is one 64-byte line per 5 cycles, the channel's 12.8 GB/s, in
 steady state of line traffic inside open passes, with reads and writes mixed,
 unique IDs and a controller that reorders lines.
 
-Each line needs five AES blocks: four keystream blocks and its mask. A slice
-has three lanes (R = 3) and a wave takes ten cycles, so it makes three blocks
-per ten cycles. Blocks are packed into waves by key slot, so three lines of
-one slot fill five waves, which is 50 cycles per three lines per slice. Four
-slices give one line per 4.17 cycles, which leaves a sixth of the wave
-capacity (0.2 blocks a cycle at the target rate) in hand. With two lanes a
-line would take 25 cycles of one slice, or 6.25 cycles a line over four
-slices, which misses the target.
+A line in a pass needs five AES blocks: four keystream blocks and its mask.
+A slice has three lanes (R = 3) and a wave takes ten cycles, so it makes
+three blocks per ten cycles. Blocks are packed into waves by key slot, so
+three lines of one slot fill five waves, which is 50 cycles per three lines
+per slice. Four slices give one line per 4.17 cycles, which leaves a sixth of
+the wave capacity (0.2 blocks a cycle at the target rate) in hand. With two
+lanes a line would take 25 cycles of one slice, or 6.25 cycles a line over
+four slices, which misses the target. A line outside a pass takes four
+blocks, so three such lines fill four waves.
 
 When the key slot changes from line to line and a slice has no other work of
-the same slot queued, each line takes two waves (20 cycles of one slice), and
-four slices still give one line per 5 cycles, with nothing in hand.
+the same slot queued, each line in a pass takes two waves (20 cycles of one
+slice), and four slices still give one line per 5 cycles, with nothing in
+hand.
 
-Dispatch sends lines to the slices in rotation by arrival, skipping a slice
-with no free tag, so address strides cannot load one slice. The slices hold
-128 tags in all, which covers a controller latency of about 600 cycles per
-line at the target rate.
+Dispatch sends lines to the slices in rotation by arrival, so address strides
+cannot load one slice. It skips a slice that has no free tag, one that gave a
+tag in the previous cycle, and one that holds three lines still waiting for
+their keystream. Three such lines keep a slice's waves full, and later
+requests wait at the NoC port instead. Without this limit reads flood the
+slices, the controller returns their data long before their keystream, and
+the single R input register stalls behind them. The slices hold 128 tags in
+all, which covers a controller latency of about 600 cycles per line at the
+target rate.
 
 The other costs are:
 
 - A pass open costs one pad block, a third of a wave of one slice when the
   wave is shared with blocks of the same slot, and a whole wave when it is
-  not. Because of the spare wave capacity, opens take no line throughput
-  while waves pack. The workload reports the rate with opens in its window as
-  a separate figure.
-- A key install costs its drain (see `Install`_), 11 cycles of expansion and
-  one hash-key block per slice. Afterwards the pipeline refills in about 28
-  cycles before the first line's keystream is ready.
+  not. The workload reports the rate with opens in its window as a separate
+  figure.
+- A key install costs its drain (see `Install`_), three cycles of port
+  closing, the start cycle, 21 cycles of expansion and four hash-key
+  requests. Afterwards the pipeline refills in about 28 cycles before the
+  first line's keystream is ready.
 - A request whose ID is already outstanding in its direction waits for that
   transaction, which costs a full round trip per request.
 - The hash unit does eleven multiplications a line, so it is about half busy
-  at the target rate. A slice buffers ciphertext beats, and the top holds
-  ``mc_rready`` low when a slice reports ``hash_busy``.
+  at the target rate. A slice buffers 16 ciphertext beats and raises
+  ``hash_busy`` when fewer than 8 entries are free. The top then stops every
+  read beat and the write beats to that slice, and ``mc_rready`` falls when
+  the R input register fills.
+
+The workload run of the top-level testbench measures the rate. With the
+slice's fixes and the top RTL described here it passes at 4.28 cycles a line.
+The earlier top RTL, without the dispatch limit and with read and write
+lines allowed to alternate on a slice, measured 5.31 (record "Slice fixes from the
+top-level testbench"). That miss stays among the pending sign-off items until
+a whole sign-off run confirms the new figure.
 
 Clocks
 ======
@@ -607,7 +779,8 @@ Clocks
 
 Timing is closed at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip
 variation, and hold also at the fast corner. Clock uncertainty is 30 ps for
-setup and 8 ps for hold. In ``shift`` both clocks run at 100 MHz.
+setup and 8 ps for hold. In ``shift`` both clocks run at 100 MHz. The typical
+only fakeram views take twice the cell derate (10%).
 
 .. list-table:: Port timing (input and output delay, ``func`` mode)
    :header-rows: 1
@@ -628,16 +801,46 @@ setup and 8 ps for hold. In ``shift`` both clocks run at 100 MHz.
    * - ``key_load_*``
      - 2.0 ns against ``key_clk``
      - west edge
+   * - ``scan_*``
+     - 40% of the period
+     - the tester's share, 400 ps in ``func`` and 4.0 ns in ``shift``
+
+Delays count from the mean clock arrival at the registers. Every input is
+driven through a BUFx4 and every output loads 4 fF, at the top and in the
+slice.
 
 The only crossings are the key handshake (request and acknowledge through
 ``mee_sync``, with the held key and slot as qualified data) and the resets.
 Crossing paths are bounded by ``set_max_delay`` of one ``core_clk`` period
-(1.0 ns) with ``set_false_path -hold``.
+(1.0 ns) with ``set_false_path -hold``. The reset pins are bounded by 3.0 ns,
+because under the scan bypass they reach the gates of the port handshakes.
 
-Clock gates are ``mee_clock_gate`` wrappers around an ICG cell, with test
+Clock gates
+-----------
+
+Clock gates are ``mee_clock_gate`` wrappers around an ICGx1 cell, with test
 enable ``scan_en | scan_mode``. Each tag entry of a slice stands behind its
 own clock gate. A gate's enable includes its domain's reset, so that the
 registers behind it are reset.
+
+The clock tree stage swaps every gate for an ICGx2 before it builds the tree,
+because the ICGx1 gates gave edges of 61 ps into their branches on their own,
+over the 60 ps slew limit (record "Top clock tree and routing").
+
+Clock tree
+----------
+
+The SRAM clock pins stay on the tree. Taking the SRAMs off the clock net and
+hanging each on a register leaf after the tree broke the slew limit at the
+leaf (123 ps), and a buffer of their own still left 13 pins over it. Left on
+the tree they land among the registers' arrivals (record "Slice clock tree,
+routing and views").
+
+Tree wires are at most 40 um in the slice and 60 um at the top. The top
+balances each slice's clock pin against its own registers by the slice view's
+insertion delay (242 to 260 ps at SS). In flat timing the top's registers
+arrive at 444 to 478 ps and the slices' registers at 454 to 483 ps (record
+"Top clock tree and routing").
 
 Resets
 ======
@@ -646,14 +849,17 @@ There is one active-low reset per clock domain, ``core_rst_n`` and
 ``key_rst_n``. Each enters through ``mee_reset_sync``, two asynchronous-reset
 flops (DFFASRHQNx1) that assert at once and release on the second clock edge.
 These two stages are kept off the scan chains and are bypassed by
-``scan_mode``. Every other register uses a synchronous reset from its
-domain's synchronizer output.
+``scan_mode``. The bypass is built from an INVx1 and an OA22x2 cell in the
+wrapper, so that synthesis cannot add the consensus term that would carry the
+raw pin to every register in functional mode. Every other register uses a
+synchronous reset from its domain's synchronizer output.
 
 Every valid and ready output of a port is ANDed with the synchronizer output
 of its domain. A port therefore closes as soon as its reset is asserted,
 before the synchronous reset has reached the logic behind it. No port accepts
 a transfer while the logic behind it is in reset, or while the tables are
-being initialized for 256 cycles after a core reset.
+being initialized for 256 cycles after a core reset. The interface
+specification gives the first cycle in which a port takes a transfer again.
 
 The slices receive the synchronized core reset through one register stage at
 the top and register it once more inside.
@@ -684,7 +890,8 @@ A core reset alone clears the core domain, including all four slices, and
 reinitializes the tables (every tensor at version 0, closed, poisoned).
 Every key slot becomes unloaded. Transactions outstanding on the NoC and
 controller ports are abandoned and get no response, so the NoC master and
-the controller are expected to be reset with the core. The key front end
+the controller are expected to be reset with the core. A controller R beat or
+B response whose tag has no line in flight is dropped. The key front end
 keeps running. A key whose request is still high when the core leaves reset
 is installed after the reset. A key whose acknowledge had already reached the
 key domain completes its handshake without an install, and its slot stays
@@ -702,13 +909,14 @@ Register reset policy
 Control registers have a synchronous reset: valid bits, handshake and state
 registers, counters and pointers, ID outstanding vectors, tag allocation
 vectors, ``ks_ready``, slot-loaded flags, the reset register stages and the
-table initialization counter. Data registers have no reset and
-are qualified by a valid bit that has one: AXI payloads, tag state fields,
-lane state, the key register, held and copied keys, H and mask registers, the
-ciphertext buffer, hash accumulators and result payloads.
-Macro contents are qualified the same way (the tables by their
-initialization, the round-key store by the slot-loaded flags, the keystream
-buffer by ``ks_ready``).
+table initialization counter. The last and response fields of the AXI output
+registers are reset too, so that no control output is unknown before its
+first transfer. Data registers have no reset and are qualified by a valid bit
+that has one: AXI payloads, tag state fields, lane state, the key register,
+held and copied keys, H and mask registers, the ciphertext buffer, hash
+accumulators and result payloads. Macro contents are qualified the same way
+(the tables by their initialization, the round-key store by the slot-loaded
+flags, the keystream buffer by ``ks_ready``).
 
 Test modes
 ==========
@@ -731,13 +939,37 @@ Test modes
 case analysis in the constraints.
 
 The design has full scan. Every flop is a scan flop except the two stages of
-each reset synchronizer and the first stage of each data synchronizer. A
-slice has 32 chains and the top has 16 of its own, of which chain 15 holds
-the ``key_clk`` domain. Every chain stays in one clock domain, so no lockup
-latch is needed, and holds at most 400 flops. The scan ports exist in the RTL
-of both levels with their outputs tied low, and the chains are stitched by
-location after global placement. The mapping of
-the top's scan ports to the slices is given in the interface specification.
+each reset synchronizer and the first stage of each data synchronizer. Every
+chain stays in one clock domain, so no lockup latch is needed, and holds at
+most 400 flops. The scan ports exist in the RTL of both levels with their
+outputs tied low, and the chains are stitched by location after global
+placement.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 25 15 25 35
+
+   * - level
+     - chains
+     - clock
+     - flops a chain
+   * - slice
+     - 32
+     - ``core_clk``
+     - about 340
+   * - top, chains 0 to 22
+     - 23
+     - ``core_clk``
+     - 278 or 279
+   * - top, chain 23
+     - 1
+     - ``key_clk``
+     - 135
+
+The top had 16 chains at first, and its 15 core chains held up to 403
+flops, over the limit. The top now has 24 (record "Top placement timing at
+SS"). The mapping of the 152 scan ports to the chains is given in the
+interface specification.
 
 Floorplan
 =========
@@ -745,44 +977,66 @@ Floorplan
 Top
 ---
 
-The top is about 2:1, with its long edges north and south. From west to east
-the north strip holds the tensor table, the top logic and the MAC table, and
-the four slices stand below it in one row, all in R0, above a south strip for
-the controller port.
+The four slices stand in one row along the south edge, all in R0, above a
+south strip for the controller port. The north strip above them holds the
+tensor table at the west edge, the top's logic in the middle and the MAC
+table at the east edge.
 
 .. code-block:: text
 
-    west: key_load_*, poison_*          north: noc_* over the middle
+    west: key_load_*, poison_*       north: noc_*, scan_*
    +--------------+--------------------------------------+--------------+
    | tensor table | NoC interface, request unit,         | MAC table,   |
-   | key load,    | dispatch, write and read data        | integrity    |
-   | expansion,   | paths, return select                 | unit         |
-   | poison query |                                      |              |
+   | and the ECO  | dispatch, write and read data        | integrity    |
+   | region       | paths, key install, poison query     | unit         |
    +--------------+--+--------------+--+--------------+--+--------------+
    | u_slice0     |  | u_slice1     |  | u_slice2     |  | u_slice3     |
    +--------------+--+--------------+--+--------------+--+--------------+
-   | south strip: mc_* port registers and buffers                       |
+   | south strip: mc_* port registers                                   |
    +--------------------------------------------------------------------+
     south: mc_*
 
-- The tensor table (two 256x64 macros) stands at the west edge with its pins
-  facing east. The key load, key expansion, poison query and the room for the
-  ECO bypass are placed beside it, so the ECO cells land next to the
-  table's read data register and its pending writes.
-- The MAC table (two 256x128 macros, 84 um tall) stands at the east edge with
-  its pins facing west, beside the integrity unit.
-- The NoC pins are on the north edge over the middle, the controller pins on
-  the south edge, and the key and poison pins on the west edge.
-- Every signal pin of a slice is on its north edge, on the part facing the
-  middle of the strip, so the eight 128-bit slice buses (``xf_*`` and
-  ``xo_*`` of four slices) run in the north strip and none runs through a
-  channel.
+- The tensor table's two 256x64 macros are stacked in the north-west corner,
+  mirrored so that their pins face east into the lookup logic. A region of
+  14.6 x 14.6 um beside their read data is kept at half placement density for
+  the ECO bypass and its flops.
+- The MAC table's two 256x128 macros (84 um tall) stand side by side against
+  the east edge at the top of the core, both in R0 with their pins facing
+  west. The western macro's pins face the logic. The eastern macro's pins face
+  the back of the western one across a 7 um channel that is kept free of
+  cells and only routes.
+- Each slice's signal pins sit in the middle of its north edge, so the eight
+  128-bit slice buses (``xf_*`` and ``xo_*`` of four slices) run in the
+  north strip and none runs through a channel.
 - Traffic between the south and north strips (controller AW, W, B, AR and R)
   crosses over the slices on M7, which the slices leave free.
-- The channels between slices are plain and at most 10 um wide.
+- The channels between slices are plain and 5.5 um wide (5.4 um rounded up
+  to the grid on which the slices' pins meet the top's tracks).
 
 Macros block M1 to M4, and only M6 runs horizontally over them, which is why
 the top's macros stand at the two ends and no bus has to cross them.
+
+.. list-table:: Top pins by edge
+   :header-rows: 1
+   :widths: 15 12 73
+
+   * - edge
+     - pins
+     - ports and place
+   * - north
+     - 757
+     - ``noc_*`` with ``core_clk`` and ``core_rst_n`` between the pins of
+       ``u_slice1`` and ``u_slice2``, each slice's 32 scan chains right above
+       its own pins, the top's 24 chains with ``scan_mode`` and ``scan_en``
+       between the pins of ``u_slice0`` and ``u_slice1``
+   * - south
+     - 444
+     - ``mc_*`` over the middle half of the edge, above the controller port
+       registers
+   * - west
+     - 53
+     - ``key_load_*``, ``poison_*``, ``key_clk`` and ``key_rst_n``, between
+       the slice row and the tensor table
 
 Slice
 -----
@@ -791,22 +1045,32 @@ The slice is near-square at 56% starting utilization, counting standard
 cells, taps and macros over the core area, with the scan netlist before
 placement repair. The figure is high because sixteen copies set die cost.
 
-- The six round-key macros (32x46) form a column along the west edge, with
-  their pins facing east into the round lanes.
-- The two keystream-buffer macros (128x64) stand along the north edge beside
-  the keystream pins, with their pins facing south into the slice.
-- The hash unit and its ciphertext buffer sit to the east.
-- The macro channels are sized from the macros' pin counts.
+- The two keystream-buffer macros (128x64) stand in the north-west and
+  north-east corners, with their pins facing inwards, so that buffer reads
+  reach the ``xo_data`` pins and lane writes come up from below.
+- The six round-key macros (32x46) form one column on the west edge under the
+  buffer, with their pins facing east into the round lanes, centred on the
+  free height.
+- Every signal pin is in the middle of the north edge, between the pin
+  channels of the two buffer macros, with ``core_clk`` in the middle and the
+  scan inputs and outputs in pairs, chain by chain. All four instances share
+  this abstract.
+- The macro channels are sized from the macros' pin counts (4.75 um beside
+  the buffer macros and 3.46 um beside the round-key column) and hold no
+  cells.
 
 The risk in the slice is congestion in the channels beside the round-key
-column and at the keystream buffer's pins.
+column and at the keystream buffer's pins. Global routing of the final slice
+left no edge over its adjusted capacity (record "Slice clock tree, routing
+and views").
 
 Power grid
 ==========
 
-A slice builds its grid up to M6 and exposes its supply on M6. The top builds
-its grid on M7 and above and drops onto the slices' M6 pins. Static IR drop
-is limited to 1.0% in a slice and 2.0% at the top, which together stay within
+A slice builds its grid up to M6 and exposes its supply on its M6 straps. The
+top builds rails on M1 and M2 and a mesh on M7 to M9, joins the slices' M6
+pins from M7, and exposes its supply on the M9 straps. Static IR drop is
+limited to 1.0% in a slice and 2.0% at the top, which together stay within
 the 3% per rail of the requirements, because the drops of the two levels add.
 The top's grid is fed at assumed bump positions, given in the integration
 notes.
@@ -837,268 +1101,228 @@ notes.
      - 5.0 mW
 
 Cell power for the analysis comes from the workload's switching activity.
+No IR figure exists yet, because sign-off's power and IR checks have not
+run on a layout whose workload run passes.
 
 Sizes and margins
 =================
 
-The figures in this section are estimates built from the kit's cell and
-macro sizes. They are derived again from the first synthesis, and the
-outline joins the limits at RTL freeze. The SRAM views are typical only, so
-every figure that depends on them is an estimate.
+The SRAM views are typical only, so every figure here that depends on them
+is an estimate.
 
-Slice cells
------------
+Planned and built sizes
+-----------------------
 
-The slice is estimated part by part with R = 3. A scan flop (SDFHx1) takes
-0.36 um2, and we take 0.10 um2 for the average other cell.
+The requirements planned 28,000 cells a slice and 14,000 for the top's own
+logic. Both plans are corrected here from the first syntheses. The function
+is not cut to fit them.
 
-.. list-table:: Slice estimate
+.. list-table:: Cells by level
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 16 12 16 18 18 20
 
-   * - part
-     - flops
-     - other cells
-     - total
-   * - three lanes: state, MixColumns, key addition, load mux
-     - 384
-     - 2,400
-     - 2,784
-   * - 48 S-boxes, composite field (about 180 cells each)
-     - 0
-     - 8,640
-     - 8,640
-   * - counter blocks, version increment, prewhitening
-     - 0
-     - 600
-     - 600
-   * - key register and round-key store control
-     - 140
-     - 200
-     - 340
-   * - lane output register (one wave)
-     - 411
-     - 300
-     - 711
-   * - tag state, 32 tags of about 110 bits, clock gates
-     - 3,520
-     - 2,600
-     - 6,120
-   * - line masks, 32 x 64 bits
-     - 2,048
-     - 800
-     - 2,848
-   * - request queue and wave scheduler
-     - 200
-     - 600
-     - 800
-   * - keystream buffer port, arbiter, ``ks_ready``
-     - 52
-     - 300
-     - 352
-   * - XOR path registers (``xf``, ``xo``)
-     - 289
-     - 250
-     - 539
-   * - 64 x 64 carry-less multiplier with reduction
-     - 0
-     - 7,000
-     - 7,000
-   * - hash accumulator, H of four slots, operand select
-     - 320
-     - 600
-     - 920
-   * - ciphertext buffer, 16 beats assumed
-     - 2,048
-     - 1,000
-     - 3,048
-   * - input register, results, tag release, reset, control
-     - 300
-     - 700
-     - 1,000
-   * - **slice**
-     - **9,712**
-     - **25,990**
-     - **35,702**
+   * - level
+     - planned
+     - estimated before the RTL
+     - synthesized
+     - placed
+     - cells setting of the limits
+   * - ``mee_slice``
+     - 28,000
+     - 35,700
+     - 39,954
+     - 43,257
+     - 56,000
+   * - ``mee`` (own)
+     - 14,000
+     - 14,500
+     - 20,940
+     - 30,101
+     - 28,000
 
-This is about 36,000 cells, against the requirements' estimate of 28,000 and
-the ceiling of 56,000. The line masks and the ciphertext buffer account for
-about 5,900 of the difference. A table S-box costs about 650 cells, and with 48
-of them the slice would reach about 58,000 cells, above the ceiling. We
-therefore plan on the composite-field S-box, and the single-lane timing run
-at the slow corner decides how much SLVT it needs. SLVT is limited to 35% of
-cells at each level.
+The slice figures come from the record "Slice fixes from the top-level
+testbench" and the top's from "Top placement timing at SS". The placed counts
+add taps, port buffers and the buffers of placement repair. The slice's
+earlier netlist of 38,994 cells ended at 45,743 cells once routed, with its
+clock tree and hold buffers (record "Slice sign-off, physical groups"). The
+limits set twice the planned cells, and sign-off allows synthesized cells up
+to 1.5 times that setting.
+
+The slice is larger than planned for these reasons:
+
+- Each line in a pass needs a mask block (design review S1), and the slice
+  keeps a 64-bit mask or line value for each of its 32 tags, about 2,000
+  flops with their write and read selection.
+- The hash unit buffers 16 ciphertext beats of 128 bits with their tags, so
+  that it only starts whole lines and never waits for a beat.
+- The third round lane, which the mask block made necessary, and the lanes'
+  output register of a whole wave (three blocks).
+- The per-tag request entries of about 100 bits each, behind their own clock
+  gates.
+
+The slice has 10,963 registers after synthesis, about 340 in each of its 32
+chains, against 9,700 flops in the estimate.
+
+The top's own logic is larger than planned for these reasons:
+
+- Two outstanding-ID vectors of 256 bits each, one per direction, with their
+  one-hot lookup.
+- Deeper queues than the plan assumed: a 16-entry write-order queue, six
+  entries of 139 bits toward ``noc_r``, six of 130 bits toward ``mc_w``, and
+  skid entries on every input register, the widest being the 208-bit
+  controller R register.
+- Registers added to close placed timing: the integrity update register, the
+  split key S-box, the registered slice status and the write path's head
+  ready bits (record "Top placement timing at SS").
+
+The top has 6,556 registers after synthesis, against about 4,500 in the
+estimate.
 
 Slice outline
 -------------
 
-.. list-table:: Slice area at 56%
-   :header-rows: 1
-   :widths: 60 40
+The floorplan sizes the core from the synthesized netlist at 56% starting
+utilization, so the outline follows the netlist. For the slice of the record
+"Slice sign-off, physical groups" the cells, with every flop counted as its
+scan twin, took 7,132 um2, the taps 52 um2 and the macros 1,131 um2. At 56% that asks for 14,848 um2, and the
+rounding to whole sites and to the top's pin grid gives a core of
+122.3 x 122.0 um at 55.7% (die 124.4 x 124.2 um). The routed slice that the top's layout uses has a
+core of 124.0 x 124.2 um at 55.8% (die 126.1 x 126.4 um). Both are larger
+than the 115 um that the estimate gave, because the cell area grew with the
+cell count.
 
-   * - item
-     - area
-   * - flops, 9,712 x 0.36 um2
-     - 3,540 um2
-   * - other cells, 25,990 x 0.10 um2
-     - 2,600 um2
-   * - clock gates and taps
-     - 80 um2
-   * - macros: 2 x 16.72 x 21.60 and 6 x 6.08 x 11.20 um
-     - 1,131 um2
-   * - total
-     - 7,350 um2
-   * - core at 56%
-     - 13,130 um2, about 115 x 115 um
-
-A 32-chain slice with 9,712 flops has about 304 flops a chain, against the
-limit of 400.
-
-The slice has 763 pins, all on the north edge. At every second M5 track
-(0.096 um) they take about 73 um of the 115 um edge. They are centred on the
-edge, because the four slices share one layout in R0 and the outer ends of
-``u_slice0`` and ``u_slice3`` lie below the top's macros. The six round-key
-macros stack to 67 um along the west edge.
+The slice has 763 signal pins, all on the north edge. The six round-key
+macros stack to 67 um on the west edge.
 
 Top outline
 -----------
 
-The top's own logic is estimated at about 14,500 cells, of them about 4,500
-flops (port registers and skid buffers, ID outstanding vectors of 2 x 256
-bits, the integrity pipeline, key copy and expansion). That is about 2,600
-um2 of cells beside 4,213 um2 of macros. Its 15 core chains hold about 290
-flops each, and the ``key_clk`` chain about 140.
+The top's core is 521.1 x 221.4 um (2.35:1) with the slices of the top's
+route, and the strips set both sizes:
 
-The slice row sets the width: four slices of 115 um and three channels of
-10 um give 490 um. At 2:1 the core is about 490 x 245 um. With 115 um for the
-slice row and about 10 um for the south strip, the north strip is about 120
-um tall, which holds the 84 um MAC-table macros with room for the slice buses
-below them. The top's cells fill only a small part of that strip. If the first
-global route of the top shows spare tracks, the north strip can shrink toward
-95 um (about 2.2:1). The outline is fixed at RTL freeze.
+- width: four slice dies of 126.1 um and three channels of 5.5 um, 521.1 um
+  with the margin to the first slice,
+- height: the south strip (3.5 um), the slice row (126.4 um), a halo of
+  0.5 um, and the north strip (91.0 um), which holds the 84 um MAC-table
+  macros, their halo and a 6.2 um band for the west pins.
 
-.. list-table:: Top pins by edge
-   :header-rows: 1
-   :widths: 20 20 60
-
-   * - edge
-     - pins
-     - ports
-   * - north
-     - 449
-     - ``noc_*``
-   * - south
-     - 444
-     - ``mc_*``
-   * - west
-     - 51
-     - ``key_load_*``, ``poison_*``
-   * - not fixed
-     - 294
-     - clocks, resets, ``scan_*``
+The outline is therefore not 2:1. A 2:1 die of the same width would be
+262 um tall instead of 224 um, 17% more area, and the added height would hold
+nothing, because the top's own cells take only 4,699 um2 in a north strip of
+about 47,000 um2 (record "Top placement timing at SS").
 
 Slice port budgets
 ------------------
 
-The slice's ports are registered on the slice side. Each budget is the part of
-the 1,000 ps period outside the slice, counted from the mean clock arrival at
-the registers. The slice keeps the rest less 30 ps of uncertainty. The top's
-long paths were sized from a buffered line of RVT cells, timed at the slow
-corner with the flow platform's layer resistance and capacitance. With a
-BUFx8 every 100 um on M7, 450 um took about 520 ps including the launching
-register, and about 570 ps on M6. These budgets are to be confirmed by the
-first placement.
+Every input of the slice enters a register and every output leaves one, so
+each budget is the top's share of the 1,000 ps period outside the slice: its
+register and repeated wire, or its wire and setup. The delays count from the
+mean clock arrival at the slice's registers. The slice keeps the rest less
+30 ps of uncertainty.
 
 .. list-table:: Slice port budgets (``func`` mode)
    :header-rows: 1
-   :widths: 20 10 12 12 46
+   :widths: 30 10 12 12 36
 
    * - ports
      - dir
      - outside
      - inside
      - basis
-   * - ``rq_*``
+   * - ``rq_*``, ``rk_*``, ``bq_*``, ``res_ready``, ``core_rst_n``
      - in
-     - 650 ps
-     - 320 ps
-     - table data register at the west edge to ``u_slice3`` (about 450 um)
-       plus the slice choice
-   * - ``rk_*``
-     - in
-     - 650 ps
-     - 320 ps
-     - key expansion at the west edge, broadcast to four slices
+     - 350 ps
+     - 620 ps
+     - top registers up to 400 um away
    * - ``xf_*``
      - in
-     - 650 ps
-     - 320 ps
-     - controller input register in the south strip or W path in the north,
-       up to about 350 um, with the select and the ``ks_ready`` gate
-   * - ``bq_*``, ``res_ready``, ``core_rst_n``
-     - in
-     - 600 ps
-     - 370 ps
-     - south strip, integrity unit at the east edge, reset stage
-   * - ``xo_*``
+     - 280 ps
+     - 690 ps
+     - the south strip's controller registers over up to 250 um
+   * - every output but ``scan_out``
      - out
-     - 550 ps
-     - 420 ps
-     - to the top return register, about 250 um, with a four-way select
-   * - ``ks_ready``, ``xf_ready``, ``hash_busy``
-     - out
-     - 650 ps
-     - 320 ps
-     - into the top's beat steering and ``mc_rready``
-   * - ``res_*``, ``tag_free``
-     - out
-     - 650 ps
-     - 320 ps
-     - integrity unit at the east edge and the tag allocation
-   * - ``scan_in``, ``scan_out``
+     - 350 ps
+     - 620 ps
+     - top registers up to 400 um away
+   * - ``scan_in``, ``scan_en``, ``scan_out``
      - in, out
-     - 4.0 ns
-     - 5.97 ns
-     - ``shift`` at 100 MHz
+     - 400 ps (4.0 ns in ``shift``)
+     - 570 ps (5.97 ns)
+     - the tester's 40% of the period
 
-``ks_ready`` and ``xf_ready`` decide within one cycle whether the top sends a
-beat on ``xf_*``. If the top gates ``xf_valid`` with them directly, the path
-runs from a slice register through the top back into the same slice, so the
-select and gate for each slice stand next to its pins and the path is timed
-flat. A top that registers them first keeps the budgets above apart and adds
-one cycle to the keystream figure (28, within 29).
+Each input is driven through a BUFx4 and each output loads 4 fF. The minimum
+delay is 0 ps on every port.
+
+``xf_ready`` is the only slice output that the top uses in its own cycle. It
+is taken in the last gate before each slice's ``xf_valid``, and that gate
+stands beside the slice's pins, so the path runs from a slice register
+through the gate back into the same slice and is timed flat. Every other
+beat decision starts from top registers.
 
 Other margins
 -------------
 
 .. list-table:: Margins
    :header-rows: 1
-   :widths: 45 20 35
+   :widths: 40 22 38
 
    * - quantity
      - value
      - bound
-   * - request to keystream
-     - 27 or 28 cycles
+   * - request to keystream, at the ports
+     - 28 cycles
      - 29 cycles
    * - read beat to plaintext
      - 6 cycles
      - 6 cycles
    * - cycles per line, steady state
-     - 4.17
+     - 4.17 by the wave count, 4.28 measured
      - 5
    * - flops per chain, slice
-     - about 304
+     - 340
      - 400
    * - flops per chain, top
-     - about 290
+     - 279 (135 on ``key_clk``)
      - 400
-   * - time for one round at the slow corner
-     - about 920 ps
+   * - one round lane at SS, placed and repaired
+     - +41.7 ps of slack
      - period less 30 ps uncertainty and 5% variation
-   * - keystream buffer read to slice output register
-     - about 700 ps after the SRAM
-     - period less the SRAM's 218 ps clock to output, derated 10%
+   * - slice setup and hold slack at SS, routed
+     - +26.2 ps, +23.0 ps
+     - 0 ps
+   * - SLVT share, routed slice and top
+     - 10.8%, 13.7%
+     - 35%
+
+The lane figure is from the record "Round lane timing and the S-box
+structure", the slice slack from "Slice sign-off, physical groups", the SLVT
+shares from the two routing records. The top is not closed yet. Its flat
+setup slack at SS is -27.7 ps, on the round-key expansion (record "Top clock
+tree and routing").
+
+Protocol checks
+===============
+
+The pass and table protocol is model-checked at the level of messages and at
+the top's table pipeline, cycle by cycle (see the notes "Protocol models").
+The models found the rules under `Reads around an open`_ and
+`Completion of a write pass`_ and the poison query's bound of six cycles.
+The pipeline model holds every stall and bypass given under `Tables`_ and
+`Order at the table`_. These decisions were made for the models:
+
+- One key slot is modelled, and a key install is checked for which key each
+  request uses, not for what a new key does to data already in DRAM.
+- The largest modelled version stands for the limit 2^48 - 1.
+- The message model's table write register lands before any slice work
+  completes, which the pipeline model justifies.
+- The master writes and reads each address once per pass.
+
+The models leave out lines beyond the count, opens sent before the previous
+pass has completed, reused NoC IDs, W beats, interleaved R beats, controller
+errors and every reset. The mechanisms that serve only those cases (an open's
+wait for an update of its tensor, an integrity read forwarded from a pass
+open and a write line's refusal after a missed close) are therefore not
+exercised by the models.
 
 References
 ==========
