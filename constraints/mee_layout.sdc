@@ -18,3 +18,8 @@ set_load 4 [all_outputs]
 
 # DERATES, BUDGETS AND EXCEPTIONS OF EVERY MODE
 source constraints/mee_interface.sdc
+
+# SCAN ENABLE
+# scan_en switches only in shift mode, at the 10 ns shift period, so the layout gives it the whole
+# core_clk cycle rather than the functional test budget. It still gets its buffer tree and hold repair.
+set_input_delay {*}$core_reference -max 0 [get_ports scan_en]
