@@ -1,6 +1,8 @@
 import argparse
 import fnmatch
+import os
 import sys
+import tempfile
 
 import klayout.db as db
 
@@ -40,7 +42,23 @@ for path in args.gds:
     library = db.Layout()
     library.read(path)
     found |= {cell.name for cell in library.each_cell()}
-    layout.read(path, merge)
+
+    # A hardened block's GDS brings via cells named as the DEF reader names them, so the same
+    # name can carry another geometry than the top's and would overwrite it. Give them the
+    # block's name first.
+    block_tops = [cell.name for cell in library.top_cells() if cell.name in masters]
+    for block in block_tops:
+        for cell in library.each_cell():
+            if cell.name.startswith(config.via_cellname_prefix):
+                cell.name = block + "_" + cell.name
+    if block_tops:
+        renamed = tempfile.NamedTemporaryFile(suffix=".gds", delete=False)
+        renamed.close()
+        library.write(renamed.name)
+        layout.read(renamed.name, merge)
+        os.unlink(renamed.name)
+    else:
+        layout.read(path, merge)
 
 missing = []
 for name in sorted(masters - found):
