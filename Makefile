@@ -138,16 +138,16 @@ signoff-early: $(BUILD)/mee_slice/3_place.def $(BUILD)/mee/synth/mee.v $(SLICE_E
 signoff-slice: $(BUILD)/mee_slice/6_final.def $(BUILD)/mee_slice/6_final.gds
 	signoff run signoff/mee_slice.toml
 
-signoff-top: signoff-slice $(BUILD)/mee/6_final.def $(BUILD)/mee/6_final.gds
-	signoff run signoff/mee.toml -D slice_views=$(BUILD)/mee_slice
+signoff-top: signoff-slice $(BUILD)/mee/6_final.def $(BUILD)/mee/6_final.gds $(SLICE_FINAL_VIEWS)
+	signoff run signoff/mee.toml -D slice_views=$(BUILD)/mee_slice/views
 
 # The project's own checks of what the command does not judge
-signoff: signoff-top $(foreach level,$(LEVELS),check-floorplan-$(level) scan-shift-$(level))
+signoff: signoff-top backend-checks $(foreach level,$(LEVELS),check-floorplan-$(level) scan-shift-$(level))
 
 # CI
 ci-signoff:
-	signoff run signoff/mee.toml --only lock,design,bench -j $(SIGNOFF_CORES)
-	signoff run signoff/mee_slice.toml --only lock,design,bench -j $(SIGNOFF_CORES)
+	signoff run signoff/mee.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
+	signoff run signoff/mee_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
 
 # The slice's flow runs through placement, whose netlist is proved against the RTL
 ci: ci-signoff model-test vectors-check place-slice equiv-slice signoff-early check-floorplan-mee_slice
