@@ -90,3 +90,30 @@ the run did not measure.
      - 0
      - 0
      - 7,812
+   * - `2026-12-25-mee_slice-bench-fixes.rst <2026-12-25-mee_slice-bench-fixes.rst>`_
+     - mee_slice
+     - placement
+     - 0 (+35.8 worst)
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - `2026-12-25-mee-bench-fixes.rst <2026-12-25-mee-bench-fixes.rst>`_
+     - mee
+     - placement
+     - 0 (+1.7 worst)
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - `2026-12-26-mee_slice-signoff.rst <2026-12-26-mee_slice-signoff.rst>`_
+     - mee_slice
+     - whole sign-off
+     - +21.2
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 8,025
