@@ -713,6 +713,7 @@ module mee_tb;
   bit mc_group_slice   = 0;
   int mc_group_size    = 3;
   int mc_interleaved   = 0;                // lines sent interleaved
+  bit mc_hold          = 0;                // start no new B or R beat
   int mc_grouped       = 0;                // runs of one slice's lines sent back to back
 
   initial begin
@@ -965,7 +966,7 @@ module mee_tb;
       foreach (mc_b_queue[i])
         if (mc_b_queue[i].due <= cycle)
           ready.push_back(i);
-      if (ready.size() > 0 && rng_mc.chance(mc_valid_percent)) begin
+      if (!mc_hold && ready.size() > 0 && rng_mc.chance(mc_valid_percent)) begin
         choice = mc_reorder ? rng_mc.range(0, ready.size() - 1) : 0;
         mc_b_current = mc_b_queue[ready[choice]];
         mc_b_queue.delete(ready[choice]);
@@ -980,9 +981,9 @@ module mee_tb;
       mc_r_current = null;
       mc_r_taken = 0;
       mc_rvalid = 1'b0;
-      if (mc_plan_line.size() == 0)
+      if (!mc_hold && mc_plan_line.size() == 0)
         plan_mc_r();
-      if (mc_plan_line.size() > 0 && rng_mc.chance(mc_valid_percent)) begin
+      if (!mc_hold && mc_plan_line.size() > 0 && rng_mc.chance(mc_valid_percent)) begin
         mc_r_current = mc_plan_line.pop_front();
         mc_r_current_beat = mc_plan_beat.pop_front();
         mc_rvalid = 1'b1;
@@ -1324,6 +1325,15 @@ module mee_tb;
     if (core_checks && !finishing) begin
       check_known();
       quiet = !core_rst_n || cycle < quiet_until;
+
+      // A core reset abandons every transaction, so no valid output may rise until the ports open again
+      if (quiet && (noc_bvalid || noc_rvalid || mc_awvalid || mc_wvalid || mc_arvalid || poison_resp_valid))
+        fail($sformatf("a valid output is high %s (noc_b %0d noc_r %0d mc_aw %0d mc_w %0d mc_ar %0d poison_resp %0d)",
+                       !core_rst_n ? "while core_rst_n is asserted" : "during the table initialization",
+                       noc_bvalid, noc_rvalid, mc_awvalid, mc_wvalid, mc_arvalid, poison_resp_valid));
+      if (!core_rst_n && (noc_awready || noc_wready || noc_arready || mc_bready || mc_rready || poison_req_ready))
+        fail("a ready output is high while core_rst_n is asserted");
+
       if (quiet && ((noc_awvalid && noc_awready) || (noc_wvalid && noc_wready) || (noc_arvalid && noc_arready)
                     || (noc_bvalid && noc_bready) || (noc_rvalid && noc_rready)
                     || (mc_awvalid && mc_awready) || (mc_wvalid && mc_wready) || (mc_arvalid && mc_arready)
@@ -1742,6 +1752,36 @@ module mee_tb;
     for (int index = first; index < first + count; index++)
       lines.push_back(line_of(tensor, index));
   endfunction
+
+  function automatic void shuffle_lines(ref bit [33:0] lines [$]);
+    bit [33:0] line;
+    int        other;
+    for (int index = lines.size() - 1; index > 0; index--) begin
+      other = rng_test.range(0, index);
+      line = lines[index];
+      lines[index] = lines[other];
+      lines[other] = line;
+    end
+  endfunction
+
+  function automatic int controller_ids_busy();
+    int count;
+    count = 0;
+    foreach (mc_id_busy[id])
+      count += int'(mc_id_busy[id]);
+    return count;
+  endfunction
+
+  // Release the controller's answers once the given number of controller IDs are outstanding
+  task automatic release_controller_at(int outstanding, string what);
+    int start;
+    start = cycle;
+    while (controller_ids_busy() < outstanding && cycle - start < 3000)
+      @(posedge core_clk);
+    if (controller_ids_busy() < outstanding)
+      bench_fault($sformatf("%s: only %0d of %0d controller IDs outstanding", what, controller_ids_busy(), outstanding));
+    mc_hold = 0;
+  endtask
 
   // CRYPTOGRAPHY SELF-CHECK
 
@@ -2236,6 +2276,22 @@ module mee_tb;
     lines.reverse();
     read_pass(45, 2'd1, lines, p);
     expect_outcome(p, 0, "lines read in reverse order");
+
+    // Every tag of every slice, written and then read, with the controller answering only when all
+    // 128 tags hold a line. The read order differs, so most lines are hashed in another slice.
+    lines_of(46, 0, 128, lines);
+    mc_hold = 1;
+    write_pass(46, 2'd1, lines, p, 0);
+    release_controller_at(128, "write pass over every tag");
+    wait_closed(p);
+    open_pass(46, 2'd1, 0, 128, p);
+    shuffle_lines(lines);
+    mc_hold = 1;
+    foreach (lines[i])
+      issue(line_read(46, 2'd1, lines[i]));
+    release_controller_at(128, "read pass over every tag");
+    wait_closed(p);
+    expect_outcome(p, 0, "pass over every tag of every slice");
   endtask
 
   // ORDERING
@@ -2450,6 +2506,48 @@ module mee_tb;
     wait_taken(cfg);
     if (cfg.pass != null)
       wait_closed(cfg.pass);
+
+    // Runs of eight lines of one slice outside any pass, whose keystream has long been ready, so that
+    // their beats hold the keystream buffer port while the waves of later lines finish
+    mc_ready_percent = 100;
+    mc_valid_percent = 100;
+    noc_ready_percent = 100;
+    w_valid_percent = 100;
+    query_ready_percent = 100;
+    mc_latency_min = 100;
+    mc_latency_max = 140;
+    mc_b_latency_min = 2;
+    mc_b_latency_max = 10;
+    mc_group_slice = 1;
+    mc_group_size = 8;
+    for (int index = 0; index < 96; index++)
+      issue(line_read(67, 2'(index % 2), line_of(67, index)));
+    wait_idle();
+    mc_group_slice = 0;
+    mc_latency_min = 4;
+    mc_latency_max = 24;
+
+    // One line at a time with the other slices idle. Three reads after every second write bring
+    // dispatch back to that slice, so the next write gets the tag whose B came last.
+    lines_of(65, 0, 8, lines);
+    open_pass(65, 2'd0, 1, 8, p);
+    foreach (lines[i]) begin
+      t = line_write(65, 2'd0, lines[i]);
+      t.controller_delay = 20;
+      issue(t);
+      wait_done(t);
+      $display("write %0d of the lone-B pass used controller ID %02h", i, t.mc_id);
+      if (i % 2 == 0)
+        for (int index = 0; index < 3; index++) begin
+          t = line_read(66, 2'd0, line_of(66, 8 * i + index));
+          issue(t);
+          wait_done(t);
+        end
+    end
+    if (p != null)
+      wait_closed(p);
+    read_pass(65, 2'd0, lines, p);
+    expect_outcome(p, 0, "pass written one line at a time");
   endtask
 
   // MALFORMED REQUESTS
@@ -2534,6 +2632,17 @@ module mee_tb;
     lines_of(73, 4, 2, lines);
     read_pass(73, 2'd0, lines, p);
     expect_outcome(p, 0, "pass over the whole lines of a pass with partial lines");
+
+    // Bursts of refused reads and packets against a slow NoC master
+    noc_ready_percent = 30;
+    for (int index = 0; index < 12; index++) begin
+      t = line_read(75, 2'd0, line_of(75, index));
+      t.len = 8'(index % 3);
+      issue(t);
+      issue(packet(75, 2'd0, 2'd2, 4));
+    end
+    wait_idle();
+    noc_ready_percent = 100;
 
     // A line of a read pass cannot be written
     open_pass(74, 2'd0, 0, 1, p);
@@ -2727,6 +2836,7 @@ module mee_tb;
   task automatic test_reset_core();
     bit [33:0] lines [$];
     Pass       p;
+    Txn        t;
     KeyJob     job;
     int        length;
     int        step;
@@ -2746,7 +2856,21 @@ module mee_tb;
     if (live.size() < 8)
       bench_fault("too little traffic in flight at the core reset");
     background_on = 0;
+
+    // Error bursts and back-pressure on both ports at the reset
+    mc_ready_percent = 20;
+    noc_ready_percent = 20;
+    for (int index = 0; index < 6; index++) begin
+      t = line_read(79, 2'd0, line_of(79, index));
+      t.len = 8'd0;
+      issue(t);
+      issue(packet(79, 2'd0, 2'd3, 2));
+      issue(line_read(78, 2'd0, line_of(78, index)));
+    end
+    wait_cycles(12);
     core_reset_mid_traffic(2'd1);
+    mc_ready_percent = 100;
+    noc_ready_percent = 100;
     check_held_accesses();
     wait_idle();
 
