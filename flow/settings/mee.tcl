@@ -31,6 +31,3 @@ set key_scan_chain 23                    ;# the key_clk flops, kept apart
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.45
-
-# ROUTING
-set route_repair_margin 10   ;# percent; sign-off read one slew 1.2 ps over after a repair without margin

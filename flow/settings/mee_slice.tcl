@@ -25,6 +25,3 @@ set scan_chain_max_length 400
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.65
-
-# ROUTING
-set route_repair_margin 0    ;# percent
