@@ -34,9 +34,7 @@ estimate_parasitics -global_routing
 
 # Repairs on global routes, with the changed nets routed again
 global_route -start_incremental
-# Sign-off's extraction read one top-level slew 1.2 ps over the limit that this repair had met,
-# so the repair keeps a margin
-repair_design -slew_margin 10 -cap_margin 10
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
