@@ -715,6 +715,7 @@ module mee_tb;
   int mc_interleaved   = 0;                // lines sent interleaved
   bit mc_hold          = 0;                // start no new B or R beat
   int mc_grouped       = 0;                // runs of one slice's lines sent back to back
+  int mc_by_id         = 0;                // R lines by controller ID: 1 highest first, -1 lowest first
 
   initial begin
     for (int id = 0; id < 128; id++)
@@ -916,6 +917,13 @@ module mee_tb;
       return;
     end
     choice = mc_reorder ? rng_mc.range(0, due.size() - 1) : 0;
+    if (mc_by_id != 0) begin
+      choice = 0;
+      foreach (due[i])
+        if (mc_by_id > 0 ? mc_r_queue[due[i]].id > mc_r_queue[due[choice]].id
+                         : mc_r_queue[due[i]].id < mc_r_queue[due[choice]].id)
+          choice = i;
+    end
     first = mc_r_queue[due[choice]];
     partner = -1;
     if (mc_interleave)
@@ -2292,6 +2300,47 @@ module mee_tb;
     release_controller_at(128, "read pass over every tag");
     wait_closed(p);
     expect_outcome(p, 0, "pass over every tag of every slice");
+
+    // Every tag again with a third key, read back twice with the controller answering in falling and
+    // then rising controller ID order. Each slice then takes its 32 lines back to back, so its beat
+    // buffer fills and its results become ready in reverse tag order, behind a pointer that has
+    // already passed them.
+    load_key(2'd2, rng_test.next128());
+    lines_of(47, 0, 128, lines);
+    mc_hold = 1;
+    write_pass(47, 2'd2, lines, p, 0);
+    release_controller_at(128, "write pass over every tag with slot 2");
+    wait_closed(p);
+    for (int order = 1; order >= -1; order -= 2) begin
+      open_pass(47, 2'd2, 0, 128, p);
+      shuffle_lines(lines);
+      mc_hold = 1;
+      mc_by_id = order;
+      foreach (lines[i])
+        issue(line_read(47, 2'd2, lines[i]));
+      release_controller_at(128, "read pass in controller ID order");
+      wait_closed(p);
+      mc_by_id = 0;
+      expect_outcome(p, 0, order > 0 ? "read pass in falling ID order" : "read pass in rising ID order");
+    end
+
+    // Single-line pass pairs, each with a random number of reads outside any pass ahead of its write
+    // and of its read, so that the line is often hashed in one slice and read back in another. A
+    // fault that adds the same error to every line of one slice cancels out of two passes that hash
+    // equally many lines there, as the larger passes above do. The key of slot 3 changes every
+    // four pairs.
+    for (int number = 0; number < 16; number++) begin
+      if (number % 4 == 0)
+        load_key(2'd3, rng_test.next128());
+      lines_of(48 + number, 0, 1, lines);
+      repeat (rng_test.range(0, 3))
+        issue(line_read(89, 2'd0, line_of(89, rng_test.range(0, 63))));
+      write_pass(48 + number, 2'd3, lines, p);
+      repeat (rng_test.range(0, 3))
+        issue(line_read(89, 2'd0, line_of(89, rng_test.range(0, 63))));
+      read_pass(48 + number, 2'd3, lines, p);
+      expect_outcome(p, 0, "single-line pass pair");
+    end
   endtask
 
   // ORDERING
@@ -2816,6 +2865,40 @@ module mee_tb;
       wait_closed(p);
     read_pass(73, 2'd0, lines, p);
     expect_outcome(p, 0, "pass whose pad waited behind busy slices");
+
+    // Pads on every tag. The controller holds the reads, so every round of four reads takes one more
+    // tag in each slice, and the four packets of the next round put their pads on the tag above.
+    begin
+      Txn  packets [$];
+      Pass opened [$];
+      int  start;
+      mc_hold = 1;
+      for (int round = 0; round < 32; round++) begin
+        packets.delete();
+        for (int number = 0; number < 4; number++) begin
+          cfg = packet(100 + 4 * round + number, 2'd0, 2'd0, 1);
+          packets.push_back(cfg);
+          issue(cfg);
+        end
+        foreach (packets[i]) begin
+          wait_done(packets[i]);
+          if (packets[i].pass == null)
+            fail($sformatf("write pass on tensor %0d was refused", packets[i].tensor));
+          else
+            opened.push_back(packets[i].pass);
+        end
+        for (int number = 0; number < 4; number++)
+          issue(line_read(93, 2'd1, line_of(93, 4 * round + number)));
+        start = cycle;
+        while (controller_ids_busy() < 4 * round + 4 && cycle - start < 1000)
+          @(posedge core_clk);
+      end
+      mc_hold = 0;
+      foreach (opened[i])
+        issue(line_write(opened[i].tensor, 2'd0, line_of(opened[i].tensor, 0)));
+      foreach (opened[i])
+        wait_closed(opened[i]);
+    end
   endtask
 
   // RESETS
