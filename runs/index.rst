@@ -117,3 +117,12 @@ the run did not measure.
      - 0
      - 0
      - 8,025
+   * - `2026-12-26-mee-signoff.rst <2026-12-26-mee-signoff.rst>`_
+     - mee
+     - whole sign-off
+     - +64.2
+     - 0
+     - +6.9
+     - -
+     - 42,039
+     - 5,065
