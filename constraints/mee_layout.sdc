@@ -16,6 +16,12 @@ set_case_analysis 0 [get_ports scan_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# SLEW TARGET
+# The layout repairs data slews to 260 ps, 60 ps inside the library's 320 ps limit. Nets from the
+# south strip to the north strip cross the slice row, where no repeater can stand, and sign-off's
+# timer read up to 17% more slew on them than the layout's own timer did on the same wires.
+set_max_transition 260 [current_design]
+
 # DERATES, BUDGETS AND EXCEPTIONS OF EVERY MODE
 source constraints/mee_interface.sdc
 

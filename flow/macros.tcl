@@ -175,10 +175,13 @@ if {$level eq "mee_slice"} {
   }
 
   # TENSOR TABLE
-  # Stacked in the north-west corner, pins facing east into the lookup logic
+  # Stacked in the north-west corner, pins facing east into the lookup logic.
+  # The lowest pin of the upper macro lies 48 nm above its edge, so the two
+  # stand one halo apart: abutted, that pin's M4 wire broke the spacing to
+  # the lower macro's edge.
   set tensor_macros [instances_of fakeram_256x64]
   lassign [master_size [lindex $tensor_macros 0]] tensor_width tensor_height
-  set tensor_step [expr {ceil($tensor_height / [layer_pitch M4] - 1e-9) * [layer_pitch M4]}]
+  set tensor_step [expr {ceil(($tensor_height + $macro_halo) / [layer_pitch M4] - 1e-9) * [layer_pitch M4]}]
   set y [expr {$core_uy - $tensor_height}]
   foreach inst $tensor_macros {
     place_fixed $inst $core_lx $y MY

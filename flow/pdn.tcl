@@ -29,17 +29,20 @@ if {$level eq "mee_slice"} {
   # TOP GRID
   # Rails on M1 and M2 and a mesh on M7 to M9 over everything. M5 and M6
   # stay with the slices, so the rails join M7 through via stacks. The M9
-  # straps are the supply pins, where the bumps land.
+  # straps are the supply pins, where the bumps land. No signal uses M8 or
+  # M9, so their straps stand twice as dense as M7's: the current from a
+  # bump then spreads sideways over twice the metal to the die's edges.
   define_pdn_grid -name core -voltage_domains CORE -pins M9
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
   add_pdn_connect -grid core -layers {M1 M2}
-  add_pdn_connect -grid core -layers {M2 M7}
+  # Cut pitches keep pdngen's via arrays within the kit's cut spacing: V6
+  # needs 45 nm between cuts, V8 more than its default array gives
+  add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}
-  # Cut pitches keep pdngen's via arrays within the kit's cut spacing
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
   # Slices: their M6 pins meet the M7 straps
