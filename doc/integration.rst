@@ -190,14 +190,32 @@ Static IR drop is held to 2.0% at the top and 1.0% in each slice, so 3% per
 rail in all.
 
 We have assumed the bump positions for the top's grid, since the package's
-bump map is not known yet. Each rail has bumps of 16 um on a 43.2 um grid,
-with VDD and VSS offset by about half a pitch in both directions. Each bump
-feeds the M9 strap under it at three points 6 um apart. In die coordinates
-the VDD bumps are centred near x = 8.3 + 43.2i and y = 21.6 + 43.2j um
-(i = 0 to 11, j = 0 to 4), and the VSS bumps near x = 26.7 + 43.2i and
-y = 43.2 + 43.2j um (i = 0 to 11, j = 0 to 3). The IR figures hold only for these positions,
-so the chip's real bump map must be checked against them. No IR figure has
-been produced yet.
+bump map is not known yet. The bumps are 16 um across and stand in ten rows
+21.6 um apart, from y = 14.8 um, that alternate between VDD and VSS. Along a
+row a rail has a bump every 43.2 um, and each rail's second and fourth rows
+are shifted by half that pitch, so both rails have bumps within 19 um of
+every edge of the die. Each rail has 60 bumps.
+
+.. list-table:: Assumed bump centres (um)
+   :header-rows: 1
+
+   * - rail
+     - rows (y)
+     - x in the first, third and fifth row
+     - x in the second and fourth row
+   * - VDD
+     - 14.8, 58.0, 101.2, 144.4, 187.6
+     - 8.28 + 43.2i (i = 0 to 11)
+     - 29.88 + 43.2i (i = 0 to 11)
+   * - VSS
+     - 36.4, 79.6, 122.8, 166.0, 209.2
+     - 5.08 + 43.2i (i = 0 to 11)
+     - 26.68 + 43.2i (i = 0 to 11)
+
+Each bump lands on the M9 strap under it over its whole 16 um.
+``scripts/bump_sources.py`` turns these positions into the feed points of the
+sign-off configuration. The IR figures hold only for this map, so the chip's
+real bump map must be checked against it.
 
 Hand-off views
 ==============
