@@ -146,8 +146,8 @@ signoff: signoff-top backend-checks $(foreach level,$(LEVELS),check-floorplan-$(
 
 # CI
 ci-signoff:
-	signoff run signoff/mee.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
-	signoff run signoff/mee_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
+	signoff run signoff/mee.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES)
+	signoff run signoff/mee_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES)
 
 # The slice's flow runs through placement, whose netlist is proved against the RTL
 ci: ci-signoff model-test vectors-check place-slice equiv-slice signoff-early check-floorplan-mee_slice
