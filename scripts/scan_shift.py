@@ -148,8 +148,9 @@ def main():
                         help="placed netlist of the slice, for the top's chains through it")
     parser.add_argument("--block-chains", type=pathlib.Path,
                         help="stitching report of the slice")
-    parser.add_argument("--block-first", type=int, default=16,
-                        help="first top chain that runs through a slice")
+    parser.add_argument("--block-first", type=int,
+                        help="first top chain that runs through a slice (default: the one after "
+                             "the top's own chains in its stitching report)")
     parser.add_argument("--platform", required=True, type=pathlib.Path)
     parser.add_argument("--macro-models", nargs="*", type=pathlib.Path, default=[])
     parser.add_argument("--out", required=True, type=pathlib.Path)
@@ -160,6 +161,11 @@ def main():
     files = kit_models(args.platform, args.out) + list(args.macro_models)
     if args.block_netlist:
         block_chains = read_chains(args.block_chains)
+        if args.block_first is None:
+            args.block_first = max(chains) + 1
+        if args.block_first <= max(chains):
+            sys.exit(f"scan_shift: slice chains from {args.block_first} overlap the top's "
+                     f"{max(chains) + 1} chains")
         for slice_index in range(4):
             for index, chain in block_chains.items():
                 chains[args.block_first + 32 * slice_index + index] = chain
