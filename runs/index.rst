@@ -4,7 +4,8 @@ Runs
 One row for each run that decided something. Slack is at the slow corner (SS) in the functional
 mode unless the record says otherwise. Overflow is the global router's, and DRC counts the
 router's markers and the deck's markers beyond those of a stock block. A dash marks a figure that
-the run did not measure.
+the run did not measure. ``runs/signoff.csv`` is not edited by hand: the sign-off command writes
+it in a whole run with ``--record``, and later runs are held within 2% of it.
 
 .. list-table::
    :header-rows: 1
@@ -126,3 +127,21 @@ the run did not measure.
      - -
      - 42,039
      - 5,065
+   * - `2026-12-26-mee_slice-signoff-pass.rst <2026-12-26-mee_slice-signoff-pass.rst>`_
+     - mee_slice
+     - whole sign-off, SIGNOFF PASS
+     - +21.2
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 8,025
+   * - `2026-12-26-mee-signoff-pass.rst <2026-12-26-mee-signoff-pass.rst>`_
+     - mee
+     - whole sign-off, SIGNOFF PASS
+     - +66.7
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 5,324
