@@ -1,13 +1,14 @@
 BUILD := build
 THREADS := 4
-# Cores for a sign-off run; CI has the machine to itself
-SIGNOFF_CORES ?= 12
+# Cores for each sign-off run in CI, where two run beside the slice's flow
+SIGNOFF_CORES ?= 6
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LEVELS := mee_slice mee
 
 .PHONY: all rtl-lint model vectors-check model-test synth-slice synth-top equiv-slice equiv-top \
-	signoff-early signoff signoff-slice signoff-top ci ci-signoff test FORCE
+	signoff-early signoff signoff-slice signoff-top ci ci-signoff ci-signoff-top ci-signoff-slice \
+	ci-flow test FORCE
 .DELETE_ON_ERROR:
 
 all: synth-slice synth-top
@@ -145,11 +146,20 @@ signoff-top: signoff-slice $(BUILD)/mee/6_final.def $(BUILD)/mee/6_final.gds $(S
 signoff: signoff-top backend-checks $(foreach level,$(LEVELS),check-floorplan-$(level) scan-shift-$(level))
 
 # CI
-ci-signoff:
+# The two levels' bench, coverage and mutant checks each compile the top's bench, which takes
+# most of their time, so they run side by side with the slice's flow.
+ci-signoff-top:
 	signoff run signoff/mee.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES)
+
+ci-signoff-slice:
 	signoff run signoff/mee_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES)
 
+ci-signoff: ci-signoff-top ci-signoff-slice
+
 # The slice's flow runs through placement, whose netlist is proved against the RTL
-ci: ci-signoff model-test vectors-check place-slice equiv-slice signoff-early check-floorplan-mee_slice
+ci-flow: model-test vectors-check place-slice equiv-slice signoff-early check-floorplan-mee_slice
+
+ci:
+	$(MAKE) -j 3 ci-signoff-top ci-signoff-slice ci-flow
 
 test: ci
