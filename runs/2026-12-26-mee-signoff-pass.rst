@@ -32,9 +32,18 @@ Causes and fixes
   (``scripts/bump_sources.py``, integration notes). The bump density per rail is unchanged for
   VDD and a quarter higher for VSS. The worst drop moved from the edge macros to the slices.
 - **Slew (321 ps, limit 320 ps).** The pin was on a net from the south strip to the north strip
-  across the slice row, where no repeater can stand. On such a net sign-off's timer read 330 ps
-  where the layout's own timer read 281 ps on the same wires and libraries, so the layout SDC now
-  repairs to 260 ps. That added about 1,800 buffers and resized drivers (34,566 to 36,341 placed
+  across the slice row, where no repeater can stand. A first rebuild repaired to 290 ps, and a
+  run of the physical and timing groups on it (``signoff run signoff/mee.toml --only
+  placement,macros,grid,routing,power,ir,electrical,slack,clocks,parasitics``) still failed:
+
+  .. code-block:: text
+
+     fail slew/func/SS: 2 pins over; worst hold15307/A 0.3298 ns (at most 0.32), _28539_/B2 0.3298 ns
+
+  On that net (driven by a BUFx2 over 33 fF) sign-off's timer read 330 ps where the layout's own
+  timer read 281 ps on the same wires and libraries, so the layout SDC now repairs to 260 ps.
+  That run's grid and routing checks passed; its IR figure (1.09%) left out the slices' power,
+  because the slice's GDS had been merged again since the slice's own run, so it judged nothing. That added about 1,800 buffers and resized drivers (34,566 to 36,341 placed
   cells), and the worst slew at SS is now 248.5 ps.
 - **Routing marker (M4 spacing at the tensor table).** The two tensor-table macros were stacked
   flush, and the upper one's lowest pin lies 48 nm above its edge, so its wire came too close to

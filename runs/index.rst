@@ -136,6 +136,15 @@ it in a whole run with ``--record``, and later runs are held within 2% of it.
      - 0
      - 0
      - 8,025
+   * - `2026-12-26-mee-signoff-pass.rst <2026-12-26-mee-signoff-pass.rst>`_ (290 ps trial)
+     - mee
+     - sign-off, physical and timing groups
+     - +50.7
+     - 0
+     - +5.5
+     - 0
+     - -
+     - 5,220
    * - `2026-12-26-mee-signoff-pass.rst <2026-12-26-mee-signoff-pass.rst>`_
      - mee
      - whole sign-off, SIGNOFF PASS
