@@ -59,3 +59,9 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_cycles_per_line"
 max = 5.0
+
+# Outline fixed at RTL freeze: four slices in a row with plain channels and the north strip,
+# a die of 519.80 x 221.94 um
+[[goal]]
+figure = "die_area_um2"
+max = 115900

@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at the starting utilization of 56%, fixed at RTL freeze: a die of 125.28 x 124.74 um
+[[goal]]
+figure = "die_area_um2"
+max = 15700
