@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LEVELS := mee_slice mee
 
-.PHONY: all rtl-lint model vectors-check model-test synth-slice synth-top equiv-slice equiv-top \
+.PHONY: eco-sources all rtl-lint model vectors-check model-test synth-slice synth-top equiv-slice equiv-top \
 	signoff-early signoff signoff-slice signoff-top ci ci-signoff ci-signoff-top ci-signoff-slice \
 	ci-flow test FORCE
 .DELETE_ON_ERROR:
@@ -122,6 +122,26 @@ $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
 
 equiv-slice: $(BUILD)/mee_slice/equiv.pass
 equiv-top: $(BUILD)/mee/equiv.pass
+
+# ECO REVISION
+# The ECO's RTL and testbench are the base files with the patches in eco/ applied to a copy under
+# $(BUILD)/eco/src, so that the base sources stay as they were at the base's sign-off.
+ECO_SRC := $(BUILD)/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+$(eval $(call stamp_rule,$(BUILD)/eco/src.sha256,$(RTL_mee) $(sort $(wildcard tb/*.sv)) $(ECO_PATCHES),))
+
+$(ECO_SRC)/done: $(BUILD)/eco/src.sha256
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC)/
+	@for patch_file in $(ECO_PATCHES); do \
+	  echo "applying $$patch_file"; \
+	  patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch_file || exit 1; \
+	done
+	@touch $@
+
+eco-sources: $(ECO_SRC)/done
 
 # SIGN-OFF
 # Early runs hold each level's constraints to its limits before routing: the slice on its
