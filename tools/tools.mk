@@ -61,6 +61,10 @@ define def_netlist
 endef
 
 # EQUIVALENCE
+# Inputs of each level's equivalence job, which its content stamp covers
+EQUIV_INPUTS_mee_slice := tools/eqcheck/mee_slice.yml.in tools/eqcheck/remove_port.py tools/tools.mk
+EQUIV_INPUTS_mee := tools/eqcheck/mee.yml.in tools/eqcheck/remove_port.py tools/tools.mk
+
 # $(1) level, $(2) netlist, $(3) working folder. The checker refuses inputs in its working
 # folder and paths through links, so the inputs go one folder below and it runs from the real
 # path. Scan outputs leave both designs: the chains are stitched in layout only.
