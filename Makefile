@@ -110,7 +110,7 @@ EQUIV_NETLIST_mee_slice := $(BUILD)/mee_slice/3_place.v
 EQUIV_NETLIST_mee := $(BUILD)/mee/synth/mee.v
 
 define equivalence_rules
-$(call stamp_rule,$(BUILD)/$(1)/equiv.sha256,$(EQUIV_NETLIST_$(1)) $(RTL_$(1)) tools/eqcheck/$(1).yml.in tools/eqcheck/remove_port.py tools/tools.mk,$(TOOL_VERSIONS))
+$(call stamp_rule,$(BUILD)/$(1)/equiv.sha256,$(EQUIV_NETLIST_$(1)) $(RTL_$(1)) $(EQUIV_INPUTS_$(1)),$(TOOL_VERSIONS))
 
 $(BUILD)/$(1)/equiv.pass: $(BUILD)/$(1)/equiv.sha256 $(BUILD)/$(1)/synth/done
 	$$(call equivalence,$(1),$(EQUIV_NETLIST_$(1)),$(BUILD)/$(1)/equiv)

@@ -57,7 +57,7 @@ The old ``disable iff (rst_n !== 1'b1)`` only helps from X, and a two-state rand
 ``rst_n`` as 1. Each unit with assertions now has a ``checks_on`` flag with a start value of 0,
 which the first cycle of reset sets, and every check is disabled until then. The flag is read only
 by the checks, so synthesis drops it, with one FLOW-061 warning for each unit about the start
-value. In a separate Poppy run, a forced violation before reset stayed quiet and the same violation
+value. In a separate four-state simulator run, a forced violation before reset stayed quiet and the same violation
 after reset fired ``install_only_when_idle``.
 
 Read passes from a random start
@@ -127,7 +127,7 @@ Results
    * - twelve runs with a later copy of that top RTL, random starts 1 to 3
      - not run
      - 12 of 12 pass each time, 4.39 and 4.29 cycles per line
-   * - unit testbench, Verilator seeds 1 to 5, Poppy four-state and three random starts
+   * - unit testbench, Verilator seeds 1 to 5, the four-state simulator and three random starts
      - passed without the new phases
      - pass
    * - synthesis (cells, registers, area)
