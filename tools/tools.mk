@@ -35,21 +35,25 @@ define lint_rtl
 endef
 
 # SYNTHESIS
-# $(1) level. Runs in $(BUILD)/$(1)/synth/run, which keeps the stages for the equivalence check
-# and the reports, and replaces $(BUILD)/$(1)/synth/$(1).v only when the netlist changes, so
-# that an unchanged netlist starts no layout stage.
-define synthesize
-	@echo "synthesis of $(1)"
+# $(1) build folder under $(BUILD), $(2) top module, $(3) RTL files. Runs in $(BUILD)/$(1)/synth/run,
+# which keeps the stages for the equivalence check and the reports, and replaces
+# $(BUILD)/$(1)/synth/$(2).v only when the netlist changes, so that an unchanged netlist starts no
+# layout stage.
+define synthesize_revision
+	@echo "synthesis of $(2) in $(1)"
 	@rm -rf $(BUILD)/$(1)/synth/run
 	@mkdir -p $(BUILD)/$(1)/synth/run
-	@LEVEL=$(1) RTL_FILES="$(RTL_$(1))" SDC=constraints/$(1)_func.sdc OUT_DIR=$(BUILD)/$(1)/synth/run \
+	@LEVEL=$(2) RTL_FILES="$(3)" SDC=constraints/$(2)_func.sdc OUT_DIR=$(BUILD)/$(1)/synth/run \
 	  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	  $(SYNTH) tools/synth.tcl > $(BUILD)/$(1)/synth/run/synth.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/synth/run/synth.log; exit 1; }
 	@grep -E '^(Warning|Note: \[FLOW-040\])' $(BUILD)/$(1)/synth/run/synth.log || true
-	@cmp -s $(BUILD)/$(1)/synth/run/$(1).v $(BUILD)/$(1)/synth/$(1).v \
-	  || cp $(BUILD)/$(1)/synth/run/$(1).v $(BUILD)/$(1)/synth/$(1).v
+	@cmp -s $(BUILD)/$(1)/synth/run/$(2).v $(BUILD)/$(1)/synth/$(2).v \
+	  || cp $(BUILD)/$(1)/synth/run/$(2).v $(BUILD)/$(1)/synth/$(2).v
 endef
+
+# $(1) level, synthesized from its own RTL
+synthesize = $(call synthesize_revision,$(1),$(1),$(RTL_$(1)))
 
 # NETLIST OF A LAYOUT
 # $(1) level, $(2) DEF, $(3) Verilog written from it
