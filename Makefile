@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LEVELS := mee_slice mee
 
-.PHONY: eco-sources all rtl-lint model vectors-check model-test synth-slice synth-top equiv-slice equiv-top \
+.PHONY: pictures eco-sources eco-layout all rtl-lint model vectors-check model-test synth-slice synth-top equiv-slice equiv-top \
 	signoff-early signoff signoff-slice signoff-top ci ci-signoff ci-signoff-top ci-signoff-slice \
 	ci-flow test FORCE
 .DELETE_ON_ERROR:
@@ -82,8 +82,11 @@ synth-top: $(BUILD)/mee/synth/mee.v
 #   THREADS       threads of each tool run
 # The stage files that the targets below take are $(BUILD)/LEVEL/3_place.def after global
 # placement and its repair, and $(BUILD)/LEVEL/6_final.def and 6_final.gds at the end.
-stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/$(1).v \
-	SDC=constraints/$(1)_layout.sdc MODE_SDCS="constraints/$(1)_func.sdc constraints/$(1)_shift.sdc" \
+# The ECO revision mee_eco is the top mee, built in a folder of its own.
+design_of = $(patsubst mee_eco,mee,$(1))
+stage_env = LEVEL=$(call design_of,$(1)) BUILD_DIR=$(BUILD)/$(1) \
+	NETLIST=$(BUILD)/$(1)/synth/$(call design_of,$(1)).v SDC=constraints/$(call design_of,$(1))_layout.sdc \
+	MODE_SDCS="constraints/$(call design_of,$(1))_func.sdc constraints/$(call design_of,$(1))_shift.sdc" \
 	BLOCK_DIR=$(BUILD)/mee_slice FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
 include flow/flow.mk
@@ -95,6 +98,7 @@ CELL_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/
 LEF_FILES_mee_slice := $(CELL_LEFS) $(LEF_DIR)/fakeram_32x46.lef $(LEF_DIR)/fakeram7_128x64.lef
 LEF_FILES_mee := $(CELL_LEFS) $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram_256x128.lef \
 	$(BUILD)/mee_slice/mee_slice.lef
+LEF_FILES_mee_eco = $(LEF_FILES_mee)
 
 # The stages after placement expand the view lists above when they are read
 include flow/backend.mk
@@ -143,6 +147,48 @@ $(ECO_SRC)/done: $(BUILD)/eco/src.sha256
 
 eco-sources: $(ECO_SRC)/done
 
+RTL_mee_eco := $(addprefix $(ECO_SRC)/,$(RTL_mee))
+
+# Synthesis of the changed RTL, with the base's script and constraints
+$(eval $(call stamp_rule,$(BUILD)/mee_eco/synth/inputs.sha256,$(BUILD)/eco/src.sha256 constraints/mee_func.sdc \
+	constraints/mee_interface.sdc tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS)))
+$(BUILD)/mee_eco/synth/inputs.sha256: $(BUILD)/eco/src.sha256
+
+$(BUILD)/mee_eco/synth/done: $(BUILD)/mee_eco/synth/inputs.sha256 $(ECO_SRC)/done
+	$(call synthesize_revision,mee_eco,mee,$(RTL_mee_eco))
+	@touch $@
+
+$(BUILD)/mee_eco/synth/mee.v: $(BUILD)/mee_eco/synth/done
+	@test -f $@
+
+# The patch: gates and registers of the changed cones, against the base's netlist and layout
+$(BUILD)/mee_eco/eco_patch.tcl: $(BUILD)/mee_eco/synth/mee.v $(BUILD)/mee/synth/mee.v \
+		$(BUILD)/mee/6_final.def scripts/eco_cones.py $(SLICE_FINAL_VIEWS)
+	@mkdir -p $(@D)/reports
+	awk '/^NETS/ {inside = 1; next} /^END NETS/ {inside = 0} inside && /^ +- / {print $$2}' \
+	  $(BUILD)/mee/6_final.def | tr -d '\\' > $(@D)/base_nets.txt
+	python3 scripts/eco_cones.py --base $(BUILD)/mee/synth/mee.v --changed $(BUILD)/mee_eco/synth/mee.v \
+	  --lef $(CELL_LEFS) $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram_256x128.lef \
+	  $(SLICE_VIEW_DIR)/mee_slice.lef --liberty $(CELL_LIBS) --layout-nets $(@D)/base_nets.txt --out $@ \
+	  > $(@D)/reports/eco_cones.log || { tail -n 5 $(@D)/reports/eco_cones.log; exit 1; }
+	head -n 1 $(@D)/reports/eco_cones.log
+
+# The change on the base's routed database
+$(eval $(call stamp_rule,$(BUILD)/mee_eco/eco.sha256,$(BUILD)/mee_eco/eco_patch.tcl $(BUILD)/mee/6_final.def \
+	$(BUILD)/mee/reports/scan_chains.txt flow/eco.tcl flow/backend.tcl flow/common.tcl flow/settings/mee.tcl \
+	constraints/mee_layout.sdc constraints/mee_interface.sdc $(wildcard tools/hooks/eco.tcl) \
+	$(SLICE_FINAL_VIEWS),$(TOOL_VERSIONS)))
+$(BUILD)/mee_eco/eco.sha256: $(BUILD)/mee_eco/eco_patch.tcl $(BUILD)/mee/6_final.odb
+
+$(BUILD)/mee_eco/6_final.odb: $(BUILD)/mee_eco/eco.sha256
+	$(call backend_run,mee_eco,flow/eco.tcl,eco,BASE_DB=$(BUILD)/mee/6_final.odb \
+	  BASE_CHAINS=$(BUILD)/mee/reports/scan_chains.txt ECO_PATCH=$(BUILD)/mee_eco/eco_patch.tcl)
+
+$(BUILD)/mee_eco/6_final.def $(BUILD)/mee_eco/6_final.v $(BUILD)/mee_eco/6_final.spef: $(BUILD)/mee_eco/6_final.odb
+	@test -f $@
+
+eco-layout: $(BUILD)/mee_eco/6_final.gds
+
 # SIGN-OFF
 # Early runs hold each level's constraints to its limits before routing: the slice on its
 # placed DEF, the top on its synthesized netlist.
@@ -183,3 +229,18 @@ ci:
 	$(MAKE) -j 3 ci-signoff-top ci-signoff-slice ci-flow
 
 test: ci
+
+# PICTURES
+# The routed levels with every cell coloured by its unit, for the README and the run records
+pictures: $(BUILD)/mee/unit_picture.png $(BUILD)/mee_slice/unit_picture.png $(BUILD)/mee_eco/unit_picture.png
+
+$(BUILD)/mee_slice/unit_picture.png: $(BUILD)/mee_slice/6_final.def scripts/unit_picture.py
+	python3 scripts/unit_picture.py --width 800 --platform-lef $(PLATFORM_DIR)/lef $< $@
+
+$(BUILD)/mee/unit_picture.png $(BUILD)/mee_eco/unit_picture.png: $(BUILD)/%/unit_picture.png: \
+		$(BUILD)/%/6_final.def $(SLICE_VIEW_DIR)/mee_slice.lef scripts/unit_picture.py
+	python3 scripts/unit_picture.py --width 1000 --platform-lef $(PLATFORM_DIR)/lef \
+	  --lef $(SLICE_VIEW_DIR)/mee_slice.lef $< $@
+
+# HAND-OFF VIEWS
+include flow/handoff.mk
