@@ -102,11 +102,15 @@ keep these rules:
 - An open is sent only when no read of the tensor is outstanding. A read sent
   before the open can be looked up after it and join the pass.
 - The writes of a pass are complete when the configuration packet's B and
-  every line's B have returned. In the base revision a read of the tensor
-  accepted in or after the cycle of the last of these B handshakes uses the
-  committed version, so no fence beyond that B is needed. A read issued
-  before that B may use the old version, and the ECO revision narrows this to
-  reads accepted five or more cycles before the B.
+  every line's B have returned. A driver that drops the command processor's
+  16-cycle fence can rely on that last B in both revisions: a read of the
+  tensor accepted in or after the cycle of its handshake uses the committed
+  version, and a configuration packet of the tensor accepted then is never
+  refused. A read sent before that B can use the old version. The ECO
+  revision narrows this to reads accepted seven or more cycles before the B,
+  but a driver cannot place a read against a B that has not arrived, so it
+  still waits for the last B before it reads the tensor. The interface
+  specification gives the outcome for each cycle around that B.
 - A read pass reads every line of the tensor once, and its reads are issued
   only after the configuration packet's B has returned.
 - A tensor must not be read while its write pass is open.
@@ -220,28 +224,188 @@ real bump map must be checked against it.
 Hand-off views
 ==============
 
-The Makefile builds the views for both revisions, the base and the ECO, each
-from its signed-off layout.
+Each revision of the block is handed over as one set of views.
+``make handoff-base`` builds them from the base layout in ``build/mee`` and
+``make handoff-eco`` from the ECO revision's layout in ``build/mee_eco``, into
+``build/handoff/base`` and ``build/handoff/eco``. ``make handoff`` builds both.
+The same rules serve both revisions, and since the slices are frozen, both
+carry the same slice layout, netlist and parasitics. The views are build
+results and are not kept in the repository. A view is made again when the
+content of its layout, scripts or constraints changes, and the target fails
+on a view that is missing or empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - view
+     - file
+     - how it is made
+   * - GDS
+     - ``mee.gds``
+     - the top's final GDS, merged with the layouts of the cells and of the
+       routed slice
+   * - LEF
+     - ``mee.lef``
+     - abstract of the routed top, with every layer that the block uses (M1
+       to M9) blocked over the whole outline
+   * - Liberty
+     - ``mee_ss.lib``, ``mee_tt.lib``, ``mee_ff.lib``
+     - timing model of the routed top with its extracted parasitics, at SS
+       (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each corner
+       is written in a session of its own with only that corner's cell,
+       SRAM and slice views loaded. With several corners loaded, the fast
+       view would take the slow clock-to-output and hide hold misses in the
+       chip. The constraints are those of the ``func`` mode without
+       ``set_driving_cell``, because the model would otherwise count the
+       port's driver into every arc.
+   * - netlist
+     - ``mee.v``
+     - the routed netlists of the slice (module ``mee_slice``) and of the
+       top (module ``mee``, with the slices as ``u_slice0`` to
+       ``u_slice3``) in one file. Filler and tap cells are left out, and
+       supply connections are not written.
+   * - SPEF
+     - ``mee.spef``, ``mee_slice.spef``
+     - the extracted parasitics of the top's nets, and those of one slice,
+       which serve each of the four instances when read with the instance
+       as their path
+   * - SDC
+     - ``mee_func.sdc``, ``mee_shift.sdc``
+     - each mode's constraints as the timer holds them after reading the
+       mode's own file at SS on the routed top. The written file stands
+       alone. Each port budget names the register clock pin nearest the
+       mean clock arrival, where the mode's own file gives only the rule
+       for finding it.
+
+ASAP7 gives one set of extraction rules, so there is a single extraction
+corner. Both SPEF files are extracted with it at the end of their level's
+routing and serve SS, TT and FF alike. Sign-off extracts its own parasitics
+from the same rules.
+
+For the ECO revision the views come from its own final database. Its
+constraints, pins and slices are those of the base.
+
+Pins and supplies
+-----------------
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
-   * - view
-     - content
-   * - GDS
-     - the block's layout, merged with the cells and the four SRAM macros
-   * - LEF
-     - abstract with pins, obstructions and the supply pins on the grid's
-       top layer
-   * - Liberty
-     - timing at the slow corner (SS, 0.63 V, 100 C) and the fast corner.
-       Figures that depend on the SRAMs rest on typical-only views and are
-       estimates.
-   * - netlist
-     - Verilog of the block with the four slices, for simulation and LVS
-   * - SPEF
-     - parasitics of each level at each corner, for flat timing across the
-       hierarchy
-   * - SDC
-     - constraints of the ``func`` and ``shift`` modes
+   * - item
+     - value
+   * - outline
+     - 519.804 x 221.940 um, class BLOCK
+   * - supply nets
+     - ``VDD`` (power) and ``VSS`` (ground). Their pins are the grid's M9
+       straps, 48 for each net, each 1.6 um wide and upright from y = 1.07
+       to 220.87 um, at a pitch of 10.8 um for each net. The bumps land on
+       them directly.
+   * - north edge
+     - 757 pins, 576 on M5 and 181 on M7
+   * - south edge
+     - 444 pins, 259 on M5 and 185 on M7
+   * - west edge
+     - 53 pins, 29 on M4 and 24 on M6
+   * - east edge
+     - no pins
+   * - clock ports
+     - ``core_clk`` on M7 at x = 259.92 um of the north edge, ``key_clk``
+       on M4 at y = 133.79 um of the west edge
+
+The Liberty views give each clock's insertion delay into the block, so the
+chip's tree can be balanced against it. The figures below are for the
+smallest input slew.
+
+.. list-table:: Clocks in the Liberty views (ps)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion delay, least
+     - insertion delay, most
+     - minimum period
+   * - ``core_clk``
+     - SS
+     - 386
+     - 451
+     - 945.7
+   * - ``core_clk``
+     - TT
+     - 286
+     - 340
+     - 669.7
+   * - ``core_clk``
+     - FF
+     - 229
+     - 278
+     - 534.8
+   * - ``key_clk``
+     - SS
+     - 55
+     - 61
+     - 759.4
+   * - ``key_clk``
+     - TT
+     - 43
+     - 47
+     - 519.0
+   * - ``key_clk``
+     - FF
+     - 36
+     - 40
+     - 390.5
+
+Some pins carry no arcs, or only some:
+
+- ``scan_mode`` and ``scan_en`` are held at 0 by case analysis in the
+  ``func`` mode and at 1 in ``shift``. The Liberty views are written in
+  ``func``, so they give both pins a capacitance and no arc. The chip must
+  hold both at 0 in functional operation.
+- ``scan_in`` and ``scan_out`` keep their arcs in the views, bit 23 against
+  ``key_clk`` and every other bit against ``core_clk``. The chains behind
+  each bit are listed in the interface specification (Clocks, resets and
+  test).
+- The 38 constant output bits have no arcs: the six low address bits of
+  ``mc_awaddr`` and ``mc_araddr``, and all bits of ``mc_awlen``,
+  ``mc_arlen``, ``mc_awsize``, ``mc_arsize``, ``mc_awburst`` and
+  ``mc_arburst``. ``mc_rlast`` is not read and has none either.
+- ``core_rst_n`` and ``key_rst_n`` are asynchronous and have a setup arc
+  but no hold arc.
+
+Checks of the views
+-------------------
+
+Every build reads each view back before the target passes:
+
+- The GDS must have ``mee`` as its only top cell, hold the four slices and
+  lie within the LEF outline.
+- The netlist is linked with the cell and SRAM Liberty alone, and both SPEF
+  files are read onto it. Every driver that has a load must have
+  parasitics. Each mode's SDC is then read and the whole hierarchy is timed
+  at SS.
+- The LEF and the three Liberty views are read in a fresh session. Their
+  pins must be the netlist's port bits with the same directions, in the
+  order of the netlist's module header for Liberty and in name order for
+  the LEF. The supply pins must lie on M9 alone, and the signal pins on the
+  layers of their edge as in the table above. The three corners must carry
+  the same arcs, and the worst clock-to-output must fall from SS to TT to
+  FF, which a fast view with the slow clock-to-output would fail.
+
+Estimates
+---------
+
+- The SRAMs have typical views only, which the constraints derate by 10%.
+  The minimum periods above and every slack inside the block rest on them
+  and are estimates. No port path of the top passes through an SRAM, and
+  the only port paths into the slices are the scan chains, so the port
+  arcs of the Liberty views do not depend on the SRAM views.
+- The SRAM cells in the GDS are empty, because the kit has no layout for
+  them. The chip's GDS must take the real SRAMs in their place under the
+  same cell names (``fakeram_256x64``, ``fakeram_256x128``,
+  ``fakeram_32x46`` and ``fakeram7_128x64``), and their layouts were not
+  checked with the block.
+- The M9 straps that form the supply pins were spaced for the assumed bump
+  map under Power. The static IR drop figures hold only for that map and
+  for the specification's SRAM powers.
