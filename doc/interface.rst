@@ -820,15 +820,16 @@ testbench must accept every outcome listed.
        The NoC master sends an open only when no read of the tensor is
        outstanding, and the reads of a read pass only after the packet's B.
    * - read of the tensor and the close of a write pass
-     - A read accepted after the pass's last B uses the committed version.
-       One accepted before it may use the version before the close. The
-       specification (Completion of a write pass) gives the cycles for the
-       base and the ECO revision.
+     - A read accepted in or after the cycle of the pass's last B handshake
+       uses the committed version. One accepted before it may use the
+       version before the close. See `Around the last B of a write pass`_
+       for each revision.
    * - open sent before the previous write pass's last B
      - Free. An open looked up before the closing result's table read finds
        the pass open and is refused with SLVERR. One looked up later waits
        until the close is written and is then taken. An open sent after the
-       last B is never refused.
+       last B is never refused, and neither is one accepted up to six cycles
+       before it (`Around the last B of a write pass`_).
    * - open while a pass is open
      - SLVERR, nothing changes, and the open pass goes on.
    * - two results of one tensor, from any slices, in any cycles
@@ -950,3 +951,79 @@ testbench must accept every outcome listed.
        query waits at most six cycles for the port.
    * - configuration packet and lines on the W channel
      - W beats follow AW order. The packet's single beat is dropped.
+
+Around the last B of a write pass
+---------------------------------
+
+The outcome for a read or a configuration packet of a tensor whose write
+pass is closing depends on the cycle of its ``noc_ar`` or ``noc_aw``
+handshake, counted from the handshake of the pass's last B. The table holds
+when that B leaves as early as it can, which is two cycles after the close is
+queued into the table write register.
+
+.. list-table:: Read or packet of the tensor around the last B
+   :header-rows: 1
+   :widths: 16 22 22 20 20
+
+   * - handshake from the last B
+     - read, base revision
+     - read, ECO revision
+     - packet, both revisions
+     - poison in the entry found
+   * - -5
+     - old or committed version
+     - committed version
+     - accepted
+     - set
+   * - -4
+     - old or committed version
+     - committed version
+     - accepted
+     - set
+   * - -3
+     - old or committed version
+     - committed version
+     - accepted
+     - set
+   * - -2
+     - committed version
+     - committed version
+     - accepted
+     - set
+   * - -1
+     - committed version
+     - committed version
+     - accepted
+     - set
+   * - 0
+     - committed version
+     - committed version
+     - accepted
+     - set
+   * - +1
+     - committed version
+     - committed version
+     - accepted
+     - set
+   * - +2
+     - committed version
+     - committed version
+     - accepted
+     - set
+   * - +3
+     - committed version
+     - committed version
+     - accepted
+     - set
+
+A read that uses the old version is decrypted with the version before the
+close, so its plaintext is wrong for lines that the pass rewrote. In the
+rows marked "old or committed" a read looked up at once uses the old
+version, and one held at the table port by other traffic can use the
+committed one. When the last B comes later than the earliest cycle, a row
+can only move towards the committed version and acceptance, because the
+outcome depends on the distance from the close alone (see the specification, Completion of a write
+pass). In the ECO revision a read accepted six cycles before the last B
+still uses the committed version, and in both revisions a packet accepted
+then is still accepted. From seven cycles before the last B, reads can use
+either version in both revisions and packets can be refused with SLVERR.

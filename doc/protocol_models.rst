@@ -125,8 +125,9 @@ of one tensor can follow each other through the integrity unit.
        open also waits for every AW ahead of it and for an integrity update
        of its tensor, and a write line that missed a close of its pass is
        refused. The ECO bypass in front of the table data register takes a
-       matching write from the write register, the integrity update register
-       or a pass open queued in that cycle.
+       matching write from the table write register or from the integrity
+       update register, the update first, as the RTL does. A pass open
+       queued in the cycle in which the register is loaded is not taken.
    * - integrity unit
      - Registered grant, result register, table read, stage 2 with
        forwarding from the update register (reads two and three cycles
@@ -158,7 +159,9 @@ The checks are:
   last B or later may use the old version only within ``STALE_CYCLES`` (3,
   the specification's window of that cycle and the two after it); in the ECO
   revision every lookup, of either channel, sees every table write queued
-  before or in the cycle its table data register is loaded,
+  before the cycle in which its table data register is loaded and every
+  integrity update queued in that cycle, while a pass open queued in that
+  cycle leaves it with the entry from before the open,
 - a poison query waits at most ``QUERY_WAIT_MAX`` (6) cycles for the port,
 - deadlock, as in the message model.
 
@@ -180,23 +183,23 @@ Measured on the shared build machine with four threads each.
      - 2 tensors, 2 IDs, 2 x 2 tags, 1-line passes, versions 0 to 1, 2 key
        loads
      - 2,509,291
-     - 155 s
+     - 152 s
      - no error
    * - ``messages_two_lines``
      - 1 tensor, 2 IDs, 2 x 2 tags, 1- and 2-line passes, versions 0 to 2,
        2 key loads
      - 1,257,021
-     - 70 s
+     - 72 s
      - no error
    * - ``pipeline_base``
      - 2 tensors in one bank, 2-line passes, versions 0 to 1
      - 1,742,459
-     - 137 s
+     - 133 s
      - no error
    * - ``pipeline_eco``
      - as above, ECO bypass
      - 1,729,635
-     - 134 s
+     - 133 s
      - no error
    * - ``pipeline_base_no_window`` (``make window``)
      - as ``pipeline_base``, ``STALE_CYCLES`` 0
@@ -242,11 +245,29 @@ so that the specification can take it.
    and the two after it is a safe bound that the RTL does not use. A command
    processor that waits for the last B of a pass needs no further fence with
    the base RTL.
-#. **The ECO bypass only changes reads sent before B.** With it, a read
-   misses the close only if its lookup came at least two cycles before the
-   update was queued, that is a handshake at least five cycles before the B.
-   ``fault_base_against_eco_property`` shows the base revision failing that
-   property.
+#. **The ECO bypass only changes reads sent before B.** With it, a lookup
+   sees the close if it is made in the cycle before the close is queued or
+   later. The closing result's integrity read holds the port two cycles
+   earlier still and closes the lookup port in the cycle after, so a read
+   misses the close only if it was accepted five or more cycles before the
+   close was queued, that is seven or more cycles before the B. The model
+   checks the property that gives this (every lookup sees every table write
+   queued before the cycle of its table data register and every integrity
+   update queued in it), and the cycle counts follow from the port rules
+   that it also holds. A directed simulation of both revisions confirmed
+   them cycle by cycle (specification, Completion of a write pass).
+   ``fault_base_against_eco_property`` shows the base revision failing the
+   property, and the two ``fault_eco_*`` faults show that each source of
+   the bypass is needed.
+#. **The ECO bypass does not forward a pass open queued in the cycle of the
+   table data register.** The first ECO model took such an open too. The RTL
+   does not, because the open's decision is made from the table data
+   register in that same cycle and would then stand in front of it, with a
+   third data source, while only a read sent against the rule of finding 1
+   can meet such an open. The model now follows the RTL and holds that
+   lookup to the entry from before the open. The state count of
+   ``pipeline_eco`` did not change, which shows that its master never makes
+   such a lookup.
 #. **Poison queries wait at most six cycles.** A query in its register takes
    the port after at most six cycles of waiting (a bound of five fails),
    because a query that has waited three cycles goes ahead of lookups. The specification
@@ -331,22 +352,33 @@ Counterexamples and testbench runs
    * - key install that does not wait for requests held in the request unit
        (message model, case L3 of the design review)
      - open taken although it must be refused
-     - 43
+     - 43 to 46
      - ``keys`` (a load while a read waits behind another of its ID)
    * - AW lookup that does not wait behind a pass open in stages 2 and 3
        (pipeline model)
      - write line of an open pass refused
-     - 145 to 272
+     - 145 to 739
      - ``ordering`` (a line in the cycle after its open)
    * - integrity read without forwarding from the update register (pipeline
        model)
      - integrity update lost or applied twice
-     - 7,948 to 24,259
+     - 7,948 to 31,374
      - ``passes``, ``poison`` (results of one tensor back to back)
    * - base revision held to the ECO revision's property
      - lookup missed a table write queued before its data register
-     - 1,672 to 6,043
+     - 576 to 6,043
      - ``ordering`` (reads right behind the last B)
+   * - ECO bypass without the table write register (pipeline model)
+     - lookup missed a table write queued before its data register
+     - 8,624
+     - not covered yet; a read looked up in the cycle in which the close is
+       queued (three cycles before the last B) belongs in ``ordering``
+   * - ECO bypass without the integrity update register (pipeline model)
+     - lookup missed a table write queued before its data register
+     - 1,084
+     - not covered yet; a read looked up in the cycle before the close is
+       queued (four and five cycles before the last B) belongs in
+       ``ordering``
 
 The state counts vary between runs because four threads race to the first
 error. Each fault is made by ``sed`` on a copy of the model in
@@ -376,7 +408,9 @@ Message model:
 Pipeline model:
 
 - the second bank, which only ever adds a port, and the MAC table's own port,
-  whose writes go with the tensor-table write of the same bank,
+  whose writes go with the tensor-table write of the same bank; with the
+  second bank the ECO bypass's choice of the captured bank's match is left
+  out too,
 - two new requests from outside in one cycle; each waits in its register, so
   collisions still happen, one cycle shifted,
 - tags, queue room, ID checks, the skid entries of the input registers, the

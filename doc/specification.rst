@@ -462,27 +462,161 @@ B of every line have returned. Each of these is sent only after its own table
 update stands in the table write register, so by the last of them the close
 has been queued too.
 
-In the base revision a read of the tensor whose ``noc_ar`` handshake falls in
-or after the first cycle in which the pass's last B is valid on ``noc_b``
-always uses the committed version. The stale window after B is 0 cycles. The
-reason is in the timing of the close. It is queued in some cycle q, takes the
-port in q+1, and its B is valid in q+2 at the earliest. A read accepted in
-q or later is looked up in q+2 or later, after the write.
+The close is the integrity update of the pass's last result. We count from
+the cycle q in which it is queued into the table write register:
 
-A read accepted before cycle q is looked up before the write and can still
-use the old version. Such a read is issued before the last B, and it is the
-case that the command processor's 16-cycle fence between a tensor's last
-write and its next read guards against. The same holds for a configuration
-packet of the tensor, which then finds the pass open and is refused, unless
-it is held by the rules under `Order at the table`_.
+- the result's integrity read is in q-3, and the lookup port of its bank is
+  closed in q-3 and q-2,
+- the update is in stage 3 in q-1 and in the update register in q,
+- it takes the port in q+1, so no lookup of the bank is made then,
+- its B is pushed in q and is valid on ``noc_b`` in q+2 at the earliest, so
+  the pass's last B comes in q+2 or later.
 
-The ECO revision adds a bypass at the tensor-table read data. A lookup that
-matches a table write still in flight, in the table write register or in the
-integrity unit's update register, takes that write's version, line count and
-poison bit. Every lookup then sees every table write queued up to the cycle
-in which its table data register is loaded. Reads accepted in q-2 and q-1
-then use the committed version too, and only a read accepted five or more
-cycles before the last B can miss the close.
+A request accepted in cycle h is looked up in some cycle r of h+1 or later,
+and its table data register is loaded in r+1. A lookup of the tensor's bank
+can therefore fall in q-4 or earlier, in q-1 or q, or in q+2 or later.
+
+In the base revision the lookup sees the close only if it comes in q+2 or
+later. A read accepted in q or later is looked up in q+2 or later and uses
+the committed version. A read accepted in q-1 or earlier can be looked up in
+q or earlier, and then uses the old version. It is issued before the last B,
+and it is the case that the command processor's 16-cycle fence between a
+tensor's last write and its next read guards against.
+
+Bypass of the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision adds a bypass in front of the table data register. In the
+read cycle r each bank's lookup tensor is compared with the writes that will
+be in flight in r+1, and the matches are registered per bank:
+
+- a pass open queued in r, which stands in the table write register in r+1,
+- an integrity update queued in r or r+1, which stands in the integrity
+  unit's update register in r+1. One queued in r is also in the table write
+  register, with the same entry.
+
+The lookup whose data register is loaded in r+1 takes the match of its own
+bank, because both banks can be read for lookups in one cycle while only one
+request goes ahead. A matching integrity update goes before a matching pass
+open, because it is the later write. The lookup takes the whole entry of the
+write (version, lines remaining, pass mode and poison), and ``entry_open``
+and ``entry_version_max`` are formed from the entry taken, so that the
+decision in stage 3 sees one consistent entry. A pass open queued in r+1 is
+not forwarded. Only a read sent against the rule under `Reads around an
+open`_ can meet one, and it then sees the entry before the open, which is one
+of the outcomes given there.
+
+Every lookup then sees every integrity update queued up to the cycle in which
+its table data register is loaded, and every pass open queued before that
+cycle. A lookup in q-1 or later sees the close. Because no lookup of the bank
+falls in q-3 or q-2, a read accepted in q-4 or later uses the committed
+version, and only one accepted in q-5 or earlier can miss the close.
+
+The bypass does not act on a configuration packet. A packet waits while an
+integrity update of its tensor is in stage 2 or 3 or being queued (q-2 to q),
+and the port is taken by the result's integrity read in q-3 and by the close
+in q+1. A packet accepted in q-4 or later is therefore looked up in q+2 or
+later, finds the pass closed and is accepted. One accepted in q-5 or earlier
+can be looked up in q-4 or earlier and is then refused. This holds in both
+revisions.
+
+The tensor table synthesized alone, with the top's libraries and settings,
+grows from 1,357 cells and 294 flops to 1,461 cells and 298 flops with the
+bypass, so the bypass takes 104 cells and four flops. The plan asked for
+about 100 gates and three flops. The fourth flop comes from the per-bank
+matches. In the top's netlist the bypass changes the inputs of the 49 bits of
+``entry`` that the request unit uses (``entry[1]`` and ``entry[63:16]``) and
+of ``entry_open`` and ``entry_version_max``, and no other register.
+
+Requests that meet the close
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the outcome for a read or a configuration packet of the
+tensor by the cycle of its handshake, counted from the last B handshake of
+the pass. It takes the case in which the close's own B is the last B and
+comes in q+2, and the request is looked up as soon as it can be.
+
+.. list-table:: Requests around the last B of a write pass
+   :header-rows: 1
+   :widths: 14 10 10 22 22 22
+
+   * - handshake from the last B
+     - from q
+     - lookup
+     - read, base
+     - read, ECO
+     - packet, both revisions
+   * - -5
+     - q-3
+     - q-1
+     - old version
+     - committed version
+     - accepted
+   * - -4
+     - q-2
+     - q-1
+     - old version
+     - committed version
+     - accepted
+   * - -3
+     - q-1
+     - q
+     - old version
+     - committed version
+     - accepted
+   * - -2
+     - q
+     - q+2
+     - committed version
+     - committed version
+     - accepted
+   * - -1
+     - q+1
+     - q+2
+     - committed version
+     - committed version
+     - accepted
+   * - 0
+     - q+2
+     - q+3
+     - committed version
+     - committed version
+     - accepted
+   * - +1
+     - q+3
+     - q+4
+     - committed version
+     - committed version
+     - accepted
+   * - +2
+     - q+4
+     - q+5
+     - committed version
+     - committed version
+     - accepted
+   * - +3
+     - q+5
+     - q+6
+     - committed version
+     - committed version
+     - accepted
+
+Every entry that these lookups find has poison set, before and after the
+close, because a write pass leaves poison set. A packet that is accepted
+writes poison 1 again.
+
+A later last B, or a lookup that waits for the port behind other traffic,
+moves a row only towards the committed version and acceptance. The outcome
+depends on the handshake's distance from q alone, as derived above. With the
+last B in q+2, the latest read that can miss the close in the ECO revision
+is accepted seven cycles before that B, and so is the latest packet that can
+be refused, in both revisions. The interface specification gives the
+outcomes that a testbench must accept (Meeting requests).
+
+We checked every row in a directed simulation of both revisions, with the
+last B in q+2 and, by holding ``noc_bready`` low, in q+5. Each read and packet
+went to a fresh tensor behind a write pass of one line, with its handshake
+moved one cycle at a time from q-11 to q+9.
 
 Keys
 ====

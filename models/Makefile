@@ -10,7 +10,8 @@ CHECKER_FLAGS = -O2 -mcx16
 CHECKS = $(addprefix $(BUILD)/,messages_two_tensors messages_two_lines pipeline_base pipeline_eco)
 WINDOW = $(BUILD)/pipeline_base_no_window
 FAULTS = $(addprefix $(BUILD)/fault_,write_lookup_skips_register install_without_drain \
-           aw_overtakes_open integrity_without_forwarding base_against_eco_property)
+           aw_overtakes_open integrity_without_forwarding base_against_eco_property \
+           eco_without_write_register eco_without_update_register)
 RUNS = $(CHECKS) $(WINDOW) $(FAULTS)
 
 .PHONY: all faults window clean
@@ -30,7 +31,8 @@ clean:
 # that an edit of the model cannot silently turn a variant into a copy of it.
 
 $(BUILD)/messages_%.m $(BUILD)/fault_write_%.m $(BUILD)/fault_install_%.m: SOURCE = mee_messages.m
-$(BUILD)/pipeline_%.m $(BUILD)/fault_aw_%.m $(BUILD)/fault_integrity_%.m $(BUILD)/fault_base_%.m: SOURCE = mee_table_pipeline.m
+$(BUILD)/pipeline_%.m $(BUILD)/fault_aw_%.m $(BUILD)/fault_integrity_%.m $(BUILD)/fault_base_%.m \
+  $(BUILD)/fault_eco_%.m: SOURCE = mee_table_pipeline.m
 
 $(BUILD)/messages_two_tensors.m $(BUILD)/pipeline_base.m: EDIT =
 $(BUILD)/messages_two_lines.m: EDIT = -e 's/^  TENSOR_COUNT: 2;/  TENSOR_COUNT: 1;/' \
@@ -64,6 +66,18 @@ fault_integrity_without_forwarding_error = integrity update lost or applied twic
 # its data register is loaded.
 $(BUILD)/fault_base_against_eco_property.m: EDIT = -e 's/^    if ECO & next_stage3.data != /    if next_stage3.data != /'
 fault_base_against_eco_property_error = lookup missed a table write queued before its data register
+
+# The ECO revision's bypass without the table write register, which holds a write queued in the
+# lookup's read cycle.
+$(BUILD)/fault_eco_without_write_register.m: EDIT = -e 's/^  ECO: false;/  ECO: true; /' \
+  -e 's/^      if write.valid & write.tensor = stage2.tensor then$$/      if false then/'
+fault_eco_without_write_register_error = lookup missed a table write queued before its data register
+
+# The ECO revision's bypass without the integrity update register, which holds an update queued
+# in the cycle in which the table data register is loaded.
+$(BUILD)/fault_eco_without_update_register.m: EDIT = -e 's/^  ECO: false;/  ECO: true; /' \
+  -e 's/^      if queued.valid & queued.tensor = stage2.tensor then$$/      if false then/'
+fault_eco_without_update_register_error = lookup missed a table write queued before its data register
 
 $(RUNS:=.m): mee_messages.m mee_table_pipeline.m Makefile
 	@mkdir -p $(BUILD)

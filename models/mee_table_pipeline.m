@@ -252,6 +252,8 @@ var open_valid: boolean;
 var open_tensor: Tensor;
 var open_data: Entry;
 var closing_now: boolean;
+var open_before: Entry;
+var expected: Entry;
 var entry: Entry;
 var value: Mac;
 var next_write: TableWrite;
@@ -421,6 +423,7 @@ begin
     if open_data.version != reference[open_tensor].version then
       error "pass open wrote back a version other than the committed one";
     end;
+    open_before := reference[open_tensor];
     reference[open_tensor] := open_data;
   elsif queued.valid then
     next_write.valid := true;
@@ -447,7 +450,9 @@ begin
 
   -- REQUEST UNIT STAGE 2
   -- The table data register takes the macro data. The ECO revision's bypass takes a matching
-  -- write that is in the write register or is being queued now.
+  -- write from the table write register, queued in the lookup's read cycle, and then from the
+  -- integrity update register, queued now. A pass open queued now is not forwarded, so the
+  -- lookup is held to the table as it stood before that open.
   closing_now := queued.valid & queued.closing_write;
   if stage2.valid then
     next_stage3 := stage2;
@@ -457,14 +462,15 @@ begin
       if write.valid & write.tensor = stage2.tensor then
         next_stage3.data := write.data;
       end;
-      if open_valid & open_tensor = stage2.tensor then
-        next_stage3.data := open_data;
-      end;
       if queued.valid & queued.tensor = stage2.tensor then
         next_stage3.data := queued.data;
       end;
     end;
-    if ECO & next_stage3.data != reference[stage2.tensor] then
+    expected := reference[stage2.tensor];
+    if open_valid & open_tensor = stage2.tensor then
+      expected := open_before;
+    end;
+    if ECO & next_stage3.data != expected then
       error "lookup missed a table write queued before its data register";
     end;
   else
