@@ -1349,10 +1349,24 @@ Slice port budgets
 ------------------
 
 Every input of the slice enters a register and every output leaves one, so
-each budget is the top's share of the 1,000 ps period outside the slice: its
-register and repeated wire, or its wire and setup. The delays count from the
-mean clock arrival at the slice's registers. The slice keeps the rest less
-30 ps of uncertainty.
+each budget is the top's share of the 1,000 ps period outside the slice. The
+delays count from the mean clock arrival at the slice's registers, and the
+slice keeps the rest less 30 ps of uncertainty.
+
+The first budgets assumed a top register and a repeated wire, 280 to 350 ps.
+Flat timing of the routed hierarchy showed that the top spends far more on
+every port group, because its register's clock-to-output alone takes 100 to
+130 ps at SS, and its decode of ``bq_valid``, its gates and repeaters on
+``xf_data`` and its choice of the next slice for ``res_b`` come on top
+(record "Slice port budgets from flat timing"). Each budget is now the top's
+worst share over the four slices plus 30 ps, because the top's own driver is
+slower than the BUFx4 that sign-off puts on the port, rounded up to 10 ps.
+
+The slice's synthesis and layout keep the first budgets of its interface
+constraints, so that the signed-off database rebuilds unchanged. Its
+sign-off and the flat timing of the hierarchy hold it to the measured ones,
+which a second constraint file of the sign-off modes sets over the first.
+The routed slice meets them with the slack of its own worst path unchanged.
 
 .. list-table:: Slice port budgets (``func`` mode)
    :header-rows: 1
@@ -1363,26 +1377,36 @@ mean clock arrival at the slice's registers. The slice keeps the rest less
      - outside
      - inside
      - basis
-   * - ``rq_*``, ``rk_*``, ``bq_*``, ``res_ready``, ``core_rst_n``
+   * - ``rq_*``, ``rk_*``, ``bq_*``, ``core_rst_n``
      - in
-     - 350 ps
-     - 620 ps
-     - top registers up to 400 um away
+     - 680 ps
+     - 290 ps
+     - top's share 649 ps at ``bq_valid``
+   * - ``res_ready``
+     - in
+     - 390 ps
+     - 580 ps
+     - a top register beside the slices; the slice's longest input path
    * - ``xf_*``
      - in
-     - 280 ps
-     - 690 ps
-     - the south strip's controller registers over up to 250 um
+     - 700 ps
+     - 270 ps
+     - top's share 663 ps at ``xf_data``
    * - every output but ``scan_out``
      - out
-     - 350 ps
-     - 620 ps
-     - top registers up to 400 um away
-   * - ``scan_in``, ``scan_en``, ``scan_out``
-     - in, out
-     - 400 ps (4.0 ns in ``shift``)
-     - 570 ps (5.97 ns)
-     - the tester's 40% of the period
+     - 640 ps
+     - 330 ps
+     - top's share 604 ps at ``res_b``
+   * - ``scan_in``, ``scan_en``
+     - in
+     - 600 ps (4.2 ns in ``shift``)
+     - 370 ps (5.77 ns)
+     - the tester's 40% of the period and the top's scan link
+   * - ``scan_out``
+     - out
+     - 560 ps (4.16 ns in ``shift``)
+     - 410 ps (5.81 ns)
+     - the tester's 40% of the period and the top's scan link
 
 Each input is driven through a BUFx4 and each output loads 4 fF. The minimum
 delay is 0 ps on every port.

@@ -8,11 +8,11 @@ gds = "build/mee_slice/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/mee_slice_func.sdc"]
+sdc = ["constraints/mee_slice_func.sdc", "constraints/mee_slice_budgets.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mee_slice_shift.sdc"]
+sdc = ["constraints/mee_slice_shift.sdc", "constraints/mee_slice_budgets.sdc"]
 
 [[macro]]
 name = "fakeram_32x46"
@@ -23,31 +23,36 @@ name = "fakeram7_128x64"
 model = ["sim/macros/fakeram7_128x64.sv"]
 
 # PORT BUDGETS
-# Every input is registered at the slice's edge and every output leaves a register, so the
-# budgets are the top's share of the period: its register and repeated wire, or wire and setup.
-# The tester takes 40% of each clock period at the scan ports.
+# Each is the top's share of the period on its worst path to or from the four slices in the
+# routed top, by flat timing, plus 30 ps for the top's own driver. The tester takes 40% of
+# each clock period at the scan ports, and the top's scan links up to 200 ps more.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.56]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.16]
 
-# Data beats for the XOR come from the south strip, up to 250 um away
+# Data beats for the XOR come from the south strip through the top's gates and repeaters
 [[timing.port]]
 name = "xf_*"
-input_ns = [0.0, 0.28]
+input_ns = [0.0, 0.7]
 
-# Other ports reach top registers up to 400 um away, each through a BUFx4 with 4 fF of load
+# The result handshake's ready comes from a top register beside the slices
+[[timing.port]]
+name = "res_ready"
+input_ns = [0.0, 0.39]
+
+# Other ports reach top registers through the top's decode, each through a BUFx4 with 4 fF
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.35]
-output_ns = [0.0, 0.35]
+input_ns = [0.0, 0.68]
+output_ns = [0.0, 0.64]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
