@@ -6,8 +6,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LEVELS := mee_slice mee
 
-.PHONY: pictures eco-sources eco-layout all rtl-lint model vectors-check model-test synth-slice synth-top equiv-slice equiv-top \
-	signoff-early signoff signoff-slice signoff-top ci ci-signoff ci-signoff-top ci-signoff-slice \
+.PHONY: check-floorplan-mee_eco scan-shift-mee_eco eco-frozen eco-frozen-check pictures eco-sources eco-layout all rtl-lint model vectors-check model-test synth-slice synth-top equiv-slice equiv-top \
+	signoff-early signoff signoff-slice signoff-top signoff-eco ci ci-signoff ci-signoff-top ci-signoff-slice \
 	ci-flow test FORCE
 .DELETE_ON_ERROR:
 
@@ -189,6 +189,20 @@ $(BUILD)/mee_eco/6_final.def $(BUILD)/mee_eco/6_final.v $(BUILD)/mee_eco/6_final
 
 eco-layout: $(BUILD)/mee_eco/6_final.gds
 
+# Floorplan and scan checks of the routed ECO: its chains, with the new registers in them, are
+# traced on the layout and shifted in simulation of its netlist
+check-floorplan-mee_eco: $(BUILD)/mee_eco/6_final.def
+	$(call stage_env,mee_eco) DEF_FILE=$(BUILD)/mee_eco/6_final.def $(PNR) -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(BUILD)/mee_eco/reports/check_floorplan_6_final.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|[0-9]+ passed)' $(BUILD)/mee_eco/reports/check_floorplan_6_final.log; \
+	  test $$status -eq 0
+
+scan-shift-mee_eco: $(BUILD)/mee_eco/6_final.v $(BUILD)/mee_slice/3_place.v
+	python3 scripts/scan_shift.py --level mee --netlist $(BUILD)/mee_eco/6_final.v \
+	  --chains $(BUILD)/mee_eco/reports/scan_chains.txt $(SCAN_BLOCK_mee) --platform $(PLATFORM_DIR) \
+	  --macro-models $(SCAN_MODELS_mee) --out $(BUILD)/mee_eco/scan_shift
+	$(call simulate_file_list,$(BUILD)/mee_eco/scan_shift,files.f,scan_shift_tb)
+
 # SIGN-OFF
 # Early runs hold each level's constraints to its limits before routing: the slice on its
 # placed DEF, the top on its synthesized netlist.
@@ -201,15 +215,25 @@ signoff-early: $(BUILD)/mee_slice/3_place.def $(BUILD)/mee/synth/mee.v $(SLICE_E
 	signoff run signoff/mee.toml --early $(BUILD)/mee/synth/mee.v -D slice_views=$(BUILD)/mee_slice
 
 # The whole run of every level, from a clean checkout to GDS. The slice is signed off first,
-# because the top's run needs the slice's pass on the same GDS and RTL.
+# because the top's run and the ECO's need the slice's pass on the same GDS and RTL. Each run
+# applies the release bars and records its figures in runs/signoff.csv; SIGNOFF_FLAGS= runs
+# the plain sign-off instead.
+SIGNOFF_FLAGS ?= --release --record
+SIGNOFF_JOBS ?= 12
+
 signoff-slice: $(BUILD)/mee_slice/6_final.def $(BUILD)/mee_slice/6_final.gds
-	signoff run signoff/mee_slice.toml
+	signoff run signoff/mee_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 signoff-top: signoff-slice $(BUILD)/mee/6_final.def $(BUILD)/mee/6_final.gds $(SLICE_FINAL_VIEWS)
-	signoff run signoff/mee.toml -D slice_views=$(BUILD)/mee_slice/views
+	signoff run signoff/mee.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) -D slice_views=$(SLICE_VIEW_DIR)
 
-# The project's own checks of what the command does not judge
-signoff: signoff-top backend-checks $(foreach level,$(LEVELS),check-floorplan-$(level) scan-shift-$(level))
+signoff-eco: signoff-slice eco-frozen-check $(BUILD)/mee_eco/6_final.def $(BUILD)/mee_eco/6_final.gds \
+		$(SLICE_FINAL_VIEWS)
+	signoff run signoff/mee_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) -D slice_views=$(SLICE_VIEW_DIR)
+
+# The project's own checks of what the command does not judge, and the hand-off views
+signoff: signoff-top signoff-eco backend-checks eco-checks handoff pictures \
+	$(foreach level,$(LEVELS),check-floorplan-$(level) scan-shift-$(level))
 
 # CI
 # The two levels' bench, coverage and mutant checks each compile the top's bench, which takes
@@ -244,3 +268,14 @@ $(BUILD)/mee/unit_picture.png $(BUILD)/mee_eco/unit_picture.png: $(BUILD)/%/unit
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
+
+# ECO SIGN-OFF LISTS
+# The [frozen] table excepts the ECO's new registers and the gates that it removed. The list is
+# generated from the ECO stage's reports and committed; sign-off of the ECO first checks it.
+eco-frozen: $(BUILD)/mee_eco/6_final.odb
+	python3 scripts/eco_frozen.py --config signoff/mee_eco.toml --removed $(BUILD)/mee_eco/reports/eco_removed.txt \
+	  --patch $(BUILD)/mee_eco/eco_patch.tcl
+
+eco-frozen-check: $(BUILD)/mee_eco/6_final.odb
+	python3 scripts/eco_frozen.py --config signoff/mee_eco.toml --removed $(BUILD)/mee_eco/reports/eco_removed.txt \
+	  --patch $(BUILD)/mee_eco/eco_patch.tcl --check

@@ -119,18 +119,26 @@ $(SLICE_VIEW_DIR)/mee_slice.lef: $(SLICE_VIEW_DIR)/mee_slice_ss.lib
 	@test -f $@
 
 # FLAT TIMING
-# Both levels' routed netlists and parasitics, the slices by instance, in every mode and corner
-flat-timing: $(BUILD)/mee/6_final.spef $(BUILD)/mee_slice/6_final.spef
+# Both levels' routed netlists and parasitics, the slices by instance, in every mode and corner,
+# for the base top and for the ECO revision
+define flat_timing_rules
+flat-timing-$(1): $(BUILD)/$(1)/6_final.spef $(BUILD)/mee_slice/6_final.spef
 	@status=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
-	  $(call stage_env,mee) SLICE_BUILD_DIR=$(BUILD)/mee_slice CORNER=$$corner \
-	    MODE_SDC=constraints/mee_$$mode.sdc \
+	  $(call stage_env,$(1)) SLICE_BUILD_DIR=$(BUILD)/mee_slice CORNER=$$$$corner \
+	    MODE_SDC=constraints/mee_$$$$mode.sdc \
 	    $(PNR) -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
-	    > $(BUILD)/mee/reports/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(FAIL|PASS)' $(BUILD)/mee/reports/flat_timing_$${mode}_$$corner.log; \
-	done; done; exit $$status
+	    > $(BUILD)/$(1)/reports/flat_timing_$$$${mode}_$$$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|PASS)' $(BUILD)/$(1)/reports/flat_timing_$$$${mode}_$$$$corner.log; \
+	done; done; exit $$$$status
+
+.PHONY: flat-timing-$(1)
+endef
+$(foreach level,mee mee_eco,$(eval $(call flat_timing_rules,$(level))))
+
+flat-timing: flat-timing-mee
 
 .PHONY: cts-slice route-slice gds-slice views-slice cts-top route-top gds-top final-images \
-	flat-timing backend-checks
+	flat-timing backend-checks eco-checks
 
 cts-slice: $(BUILD)/mee_slice/4_cts.odb
 route-slice: $(BUILD)/mee_slice/6_final.odb
@@ -142,3 +150,7 @@ gds-top: $(BUILD)/mee/6_final.gds
 final-images: $(BUILD)/mee_slice/6_final.png $(BUILD)/mee/6_final.png
 
 backend-checks: flat-timing $(foreach level,$(LEVELS),clock-report-$(level) vt-share-$(level) xcheck-$(level))
+
+# The ECO revision's own checks, on its routed netlist
+eco-checks: flat-timing-mee_eco clock-report-mee_eco vt-share-mee_eco xcheck-mee_eco check-floorplan-mee_eco \
+	scan-shift-mee_eco

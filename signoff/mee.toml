@@ -2,7 +2,7 @@ include = "signoff/mee.limits.toml"
 design = "design.json"
 
 [vars]
-slice_views = "build/mee_slice"          # -D slice_views=DIR times the top against other views of the slice
+slice_views = "build/mee_slice/views"    # -D slice_views=DIR times the top against other views of the slice
 
 [files]
 synth = "build/mee/synth/mee.v"
