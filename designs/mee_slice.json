@@ -20,34 +20,29 @@
     "sync": true
   },
   "bench": {
-    "top": "mee_tb",
+    "top": "mee_slice_tb",
     "files": [
-      "rtl/top/*.sv",
-      "sim/macros/fakeram_256x64.sv",
-      "sim/macros/fakeram_256x128.sv",
-      "tb/mee_tb_pkg.sv",
-      "tb/mee_tb.sv"
+      "tb/mee_slice_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=passes",
-      "+test=ordering",
-      "+test=controller",
-      "+test=malformed",
-      "+test=keys",
-      "+test=poison",
-      "+test=reset_core",
-      "+test=reset_key",
-      "+test=reset_both",
-      "+test=random +seed=1"
+      "+test=writes",
+      "+test=interleave",
+      "+test=flood",
+      "+test=hash_busy",
+      "+test=packing",
+      "+test=reset",
+      "+test=scan_capture",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

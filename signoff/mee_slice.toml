@@ -62,15 +62,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
 
-# SLICE BENCH
-# The slice's own bench reads its result values against a GF(2^64) model. The top's bench sees
-# those values only through poison, and a fault that every slice shares then hashes a tensor's
-# writes and reads alike.
-[[extra_bench]]
-top = "mee_slice_tb"
-files = ["tb/mee_slice_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
-
 [power]
 workload = "test=workload"
 mode = "func"

@@ -76,13 +76,15 @@ module mee_slice_tb;
   logic [7:0]    res_noc_id;
   logic [63:0]   res_value;
   logic [31:0]   tag_free;
+  logic          scan_mode = 1'b0;
+  logic          scan_en = 1'b0;
   logic [31:0]   scan_out;
 
   mee_slice dut (
     .core_clk   (clk),
     .core_rst_n (core_rst_n),
-    .scan_mode  (1'b0),
-    .scan_en    (1'b0),
+    .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
     .scan_in    (32'd0),
     .scan_out   (scan_out),
     .rq_valid   (rq_valid),
@@ -792,13 +794,19 @@ module mee_slice_tb;
 
   // PORT RULES
   // Once the reset has acted, no control output is unknown, nor any field of a valid beat or result.
+  // scan_out is left out, because the netlists drive it from the ends of the stitched chains.
   bit           result_waiting = 1'b0;
+  bit           gates_forced = 1'b0;   // scan_mode high at the last rising edge
   logic [84:0]  result_fields;
   logic [146:0] beat_fields;
 
+  always @(posedge clk) begin
+    gates_forced <= scan_mode;
+  end
+
   always @(negedge clk) begin
     if (checks_on) begin
-      if ($isunknown({xf_ready, ks_ready, hash_busy, xo_valid, res_valid, tag_free, scan_out})) begin
+      if ($isunknown({xf_ready, ks_ready, hash_busy, xo_valid, res_valid, tag_free})) begin
         fail("unknown control output");
       end
       if (xo_valid && $isunknown({xo_tag, xo_block, xo_noc_id, xo_side})) begin
@@ -810,7 +818,7 @@ module mee_slice_tb;
 
       // The output register is clock-gated, so its fields hold between beats. A change there means
       // that a gate opened without a beat.
-      if (!xo_valid && {xo_tag, xo_block, xo_data, xo_noc_id, xo_side} !== beat_fields) begin
+      if (!xo_valid && !gates_forced && {xo_tag, xo_block, xo_data, xo_noc_id, xo_side} !== beat_fields) begin
         fail($sformatf("xo fields changed without a beat, from %h to %h", beat_fields,
                        {xo_tag, xo_block, xo_data, xo_noc_id, xo_side}));
       end
@@ -948,7 +956,7 @@ module mee_slice_tb;
   // Outputs right after a reset, and the reset values while it acts
   task automatic check_reset_outputs(input string when, input bit ready);
     if (xf_ready !== ready || res_valid !== 1'b0 || xo_valid !== 1'b0 || ks_ready !== '0 || tag_free !== '0
-        || hash_busy !== 1'b0 || scan_out !== '0) begin
+        || hash_busy !== 1'b0) begin
       fail($sformatf("%s: xf_ready %b res_valid %b xo_valid %b ks_ready %h tag_free %h hash_busy %b", when,
                      xf_ready, res_valid, xo_valid, ks_ready, tag_free, hash_busy));
     end
@@ -982,6 +990,9 @@ module mee_slice_tb;
   // cycles of its request. A third wave would add ten.
   localparam int KS_READY_CYCLES = 25;
   localparam int PAD_RESULT_CYCLES = 29;
+
+  int ks_ready_latency = -1;
+  int pad_result_latency = -1;
 
   task automatic measure_latency(input bit fold, input bit with_pad);
     int first;
@@ -1022,6 +1033,8 @@ module mee_slice_tb;
     $display("latency: fold %0d pad %0d, ks_ready %0d cycles after the request%s", fold, with_pad,
              tag_ks_cycle[line_tag] - tag_dispatch_cycle[line_tag],
              with_pad ? $sformatf(", pad result after %0d", pad_result) : "");
+    ks_ready_latency = tag_ks_cycle[line_tag] - tag_dispatch_cycle[line_tag];
+    pad_result_latency = pad_result;
     if (with_pad && (pad_result < 0 || pad_result > PAD_RESULT_CYCLES)) begin
       fail($sformatf("latency: pad result %0d cycles after its request, bound %0d", pad_result, PAD_RESULT_CYCLES));
     end
@@ -1045,14 +1058,16 @@ module mee_slice_tb;
   // Lines of one slot pack into full waves of three blocks, ten cycles each. Outside a pass three
   // lines take four waves and in a pass five, so the keystream of a steady stream is ready every
   // 13.3 or 16.7 cycles. The first six lines fill the pipeline and are not counted.
-  task automatic measure_stream(input int lines, input bit fold, input string name);
-    real spacing;
+  task automatic measure_stream(input int lines, input bit fold, input int write_percent, input string name,
+                                output real spacing);
     real bound;
     random_beat_order = 1'b0;
     res_ready_percent = 100;
     ks_rise_cycles.delete();
     for (int i = 0; i < lines; i++) begin
-      queue_request(KIND_READ, fold, 2'd1, 9'd3, 48'(i), 34'(i), 1'b0, 4, '0, 1'b1);
+      bit write;
+      write = $urandom_range(99) < write_percent;
+      queue_request(write ? KIND_WRITE : KIND_READ, fold, 2'd1, 9'd3, 48'(i), 34'(i), write, 4, '0, 1'b1);
     end
     wait_idle(name, 40 * lines);
     spacing = real'(ks_rise_cycles[lines - 1] - ks_rise_cycles[5]) / (lines - 6);
@@ -1144,11 +1159,287 @@ module mee_slice_tb;
     request_hash_keys();
   endtask
 
+  // Every tag gets a line outside a pass, and its beats wait until the lines' keystream is ready.
+  task automatic make_lines_ready(input string phase);
+    hold_beats = 1'b1;
+    for (int i = 0; i < 32; i++) begin
+      queue_request(KIND_READ, 1'b0, 2'($urandom_range(3)), 9'($urandom), 48'({$urandom, $urandom}),
+                    {2'($urandom), $urandom}, 1'b0, 4, '0, 1'b1);
+    end
+    wait_ready_lines(phase, 32);
+    repeat (4) @(negedge clk);
+  endtask
+
+  // SCAN CAPTURE
+  // With scan_mode high and scan_en low every clock gate is open, so every tag entry loads the input
+  // register in each cycle, and the XOR path's registers follow xf_* with no beat valid. Each sweep
+  // holds one NoC ID on rq_noc_id and presents every tag in turn on xf_tag: xo_noc_id must return
+  // that ID for each of them three cycles later, whatever the tag's own request carried.
+  task automatic scan_capture();
+    logic [7:0] noc_id;
+    int         order [$];
+    logic [4:0] sent_tag [$];
+    logic [1:0] sent_block [$];
+    logic [3:0] sent_side [$];
+
+    make_lines_ready("scan capture");
+    traffic_on = 1'b0;
+    idle_inputs();
+
+    // Entries then hold a read line outside a pass, so the waiting beats still leave as reads
+    rq_kind = KIND_READ;
+    rq_fold = 1'b0;
+    scan_mode = 1'b1;
+    noc_id = 8'($urandom);
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      noc_id = sweep == 0 ? noc_id : ~noc_id;
+      rq_noc_id = noc_id;
+      repeat (2) @(negedge clk);
+      order.delete();
+      for (int tag = 0; tag < 32; tag++) begin
+        order.insert($urandom_range(order.size()), tag);
+      end
+      sent_tag.delete();
+      sent_block.delete();
+      sent_side.delete();
+      for (int step = 0; step < 35; step++) begin
+        if (step >= 3) begin
+          if (xo_tag !== sent_tag[step - 3] || xo_block !== sent_block[step - 3] || xo_side !== sent_side[step - 3]) begin
+            fail($sformatf("scan capture: xo_tag %0d xo_block %0d xo_side %h, expected %0d, %0d and %h", xo_tag,
+                           xo_block, xo_side, sent_tag[step - 3], sent_block[step - 3], sent_side[step - 3]));
+          end
+          if (xo_noc_id !== noc_id) begin
+            fail($sformatf("scan capture: the entry of tag %0d gave NoC ID %h, expected %h", sent_tag[step - 3],
+                           xo_noc_id, noc_id));
+          end
+        end
+        if (xo_valid !== 1'b0 || res_valid !== 1'b0 || tag_free !== '0 || ks_ready !== '1 || xf_ready !== 1'b1) begin
+          fail($sformatf("scan capture: xo_valid %b res_valid %b tag_free %h ks_ready %h xf_ready %b", xo_valid,
+                         res_valid, tag_free, ks_ready, xf_ready));
+        end
+        if (step < 32) begin
+          xf_tag = 5'(order[step]);
+          {xf_block, xf_side} = 6'($urandom);
+          xf_data = {$urandom, $urandom, $urandom, $urandom};
+          sent_tag.push_back(xf_tag);
+          sent_block.push_back(xf_block);
+          sent_side.push_back(xf_side);
+        end
+        @(negedge clk);
+      end
+    end
+    scan_mode = 1'b0;
+    idle_inputs();
+    @(negedge clk);
+    $display("scan capture: 2 sweeps of 32 tags with the clock gates forced open");
+
+    // Back in function, the waiting beats carry the last NoC ID and the keystream written before
+    for (int tag = 0; tag < 32; tag++) begin
+      tag_noc_id[tag] = noc_id;
+    end
+    traffic_on = 1'b1;
+    hold_beats = 1'b0;
+    wait_idle("after scan capture", 1000);
+
+    // The hash keys were overwritten with the gates open
+    request_hash_keys();
+    for (int i = 0; i < 250; i++) begin
+      queue_random_request(40, 8, 80, 5);
+    end
+    wait_idle("traffic after scan capture", 8000);
+  endtask
+
+  // TESTS
+  task automatic test_latency();
+    measure_latency(1'b0, 1'b0);
+    measure_latency(1'b1, 1'b1);
+    $display("FIGURE ks_ready_cycles %0d", ks_ready_latency);
+    $display("FIGURE pad_result_cycles %0d", pad_result_latency);
+
+    // Reference model lines
+    run_reference_lines();
+    wait_idle("reference lines", 4000);
+    $display("reference lines: %0d results checked", results_checked);
+
+    // Keystream vectors through reads with zero data, so xo_data is the keystream itself
+    for (int i = 0; i < 64; i += 4) begin
+      queue_request(KIND_READ, 1'b0, keystream_vectors[i][485:484], keystream_vectors[i][352:344],
+                    keystream_vectors[i][343:296], keystream_vectors[i][293:260], 1'b0, 4, '0, 1'b0);
+    end
+    wait_idle("keystream vectors", 4000);
+
+    // Pads of the reference model
+    for (int i = 0; i < 16; i++) begin
+      queue_request(KIND_PAD, 1'b1, pad_vectors[i][253:252], pad_vectors[i][248:240], pad_vectors[i][239:192],
+                    34'd0, 1'b0, 4, '0, 1'b0);
+    end
+    wait_idle("pads", 4000);
+  endtask
+
+  // Back-to-back lines of one slot, then a sustained stream in a pass with reads and writes mixed
+  task automatic test_workload();
+    real spacing;
+    measure_stream(30, 1'b0, 0, "stream outside a pass", spacing);
+    measure_stream(30, 1'b1, 0, "stream in a pass", spacing);
+    measure_stream(240, 1'b1, 50, "reads and writes in a pass", spacing);
+    $display("FIGURE slice_cycles_per_line %0.2f", spacing);
+  endtask
+
+  // Write lines in a pass, with controller responses before and after the hash, then with bad
+  // strobes and controller errors
+  task automatic test_writes();
+    response_wait_max = 30;
+    for (int i = 0; i < 24; i++) begin
+      queue_random_request(100, 0, 100, 0);
+    end
+    wait_idle("writes", 8000);
+    response_error_percent = 30;
+    for (int i = 0; i < 48; i++) begin
+      queue_random_request(100, 0, 70, 25);
+    end
+    wait_idle("writes with errors", 8000);
+    if (lines_unhashable == 0) begin
+      fail("writes: no line was counted only");
+    end
+  endtask
+
+  // Alternating beats: a read and a write line are both hashed, two lines of one direction are not,
+  // and a line in a pass is not hashed after its beats alternated with a line outside any pass
+  task automatic test_interleave();
+    int folded_before;
+    int unhashable_before;
+    alternate_pairs("read and write alternate", KIND_READ, 1'b1, KIND_WRITE, 1'b1, 8, 16, 0);
+    alternate_pairs("two reads alternate", KIND_READ, 1'b1, KIND_READ, 1'b1, 8, 0, 16);
+    alternate_pairs("read outside a pass alternates", KIND_READ, 1'b0, KIND_READ, 1'b1, 8, 0, 8);
+    alternate_pairs("two writes alternate", KIND_WRITE, 1'b1, KIND_WRITE, 1'b1, 8, 0, 16);
+
+    // A controller error on one read beat: counted only, like a bad write strobe
+    folded_before = folded_results;
+    unhashable_before = lines_unhashable;
+    for (int i = 0; i < 8; i++) begin
+      queue_request(KIND_READ, 1'b1, 2'(i), 9'd42, 48'(i), 34'(i), 1'b0, i % 4, '0, 1'b1);
+    end
+    wait_idle("read errors", 2000);
+    $display("read errors: %0d lines folded, %0d counted only", folded_results - folded_before,
+             lines_unhashable - unhashable_before);
+    if (folded_results != folded_before || lines_unhashable - unhashable_before != 8) begin
+      fail("read errors: every line with an error beat must be counted only");
+    end
+  endtask
+
+  // Beats every cycle against the waves: a backlog of ready lines keeps the buffer port busy while
+  // new keystream blocks wait for it, so forced writes must take the port
+  task automatic test_flood();
+    for (int round = 0; round < 4; round++) begin
+      hold_beats = 1'b1;
+      for (int i = 0; i < 40; i++) begin
+        queue_random_request(30, 5, 0, 0);
+      end
+      wait_ready_lines("flood", 12);
+      hold_beats = 1'b0;
+      wait_idle("flood", 4000);
+    end
+    if (ready_low_cycles == 0) begin
+      fail("flood: xf_ready never fell");
+    end
+  endtask
+
+  // Keystream for 32 lines in a pass first, then all their beats at once: the slice must raise
+  // hash_busy and hold the beats that come after it
+  task automatic test_hash_busy();
+    res_ready_percent = 30;
+    for (int round = 0; round < 3; round++) begin
+      hold_beats = 1'b1;
+      for (int i = 0; i < 32; i++) begin
+        queue_random_request(50, 0, 100, 0);
+      end
+      wait_ready_lines("hash pressure", 32);
+      hold_beats = 1'b0;
+      wait_idle("hash pressure", 4000);
+    end
+    if (busy_cycles == 0) begin
+      fail("hash pressure: hash_busy never rose");
+    end
+  endtask
+
+  // WAVE PACKING
+  // A request of the staged slot joins the next wave in whichever cycle it arrives. Each pair sends
+  // a first request and, 0 to 12 cycles later, a second one of the same slot, so that the second
+  // meets every cycle of the first one's wave.
+  task automatic queue_of_kind(input int kind, input logic [1:0] slot);
+    case (kind)
+      0: queue_request(KIND_READ, 1'b0, slot, 9'($urandom), 48'({$urandom, $urandom}), {2'($urandom), $urandom},
+                       1'b0, 4, '0, 1'b1);
+      1: queue_request(KIND_READ, 1'b1, slot, 9'($urandom), 48'({$urandom, $urandom}), {2'($urandom), $urandom},
+                       1'b0, 4, '0, 1'b1);
+      2: queue_request(KIND_WRITE, 1'b1, slot, 9'($urandom), 48'({$urandom, $urandom}), {2'($urandom), $urandom},
+                       1'b1, 4, '0, 1'b1);
+      3: queue_request(KIND_PAD, 1'b1, slot, 9'($urandom), 48'({$urandom, $urandom}), 34'd0, 1'($urandom), 4, '0,
+                       1'b1);
+      default: queue_request(KIND_HASH_KEY, 1'b0, slot, 9'($urandom), 48'({$urandom, $urandom}),
+                             {2'($urandom), $urandom}, 1'($urandom), 4, '0, 1'b1);
+    endcase
+  endtask
+
+  task automatic test_packing();
+    int pairs;
+    pairs = 0;
+    for (int first = 0; first < 5; first++) begin
+      for (int second = 0; second < 4; second++) begin
+        for (int gap = 0; gap <= 12; gap++) begin
+          logic [1:0] slot;
+          slot = 2'($urandom);
+          queue_of_kind(first, slot);
+          repeat (gap) @(negedge clk);
+          queue_of_kind(second, slot);
+          wait_idle("packing", 400);
+          pairs++;
+        end
+      end
+    end
+    $display("packing: %0d pairs of one slot", pairs);
+  endtask
+
+  // Three core resets at random points of the traffic, then a random mix
+  task automatic test_reset();
+    for (int i = 0; i < 3; i++) begin
+      reset_in_traffic();
+    end
+    for (int i = 0; i < 500; i++) begin
+      queue_random_request(40, 8, 80, 15);
+    end
+    wait_idle("after the resets", 20000);
+  endtask
+
+  // Random mix in blocks of 250 lines, each block with its own beat order, gaps, back-pressure,
+  // error rate and number of key slots
+  task automatic test_random();
+    for (int block = 0; block < (random_lines + 249) / 250; block++) begin
+      random_beat_order = $urandom_range(2) == 0;
+      burst_percent = $urandom_range(1) == 0 ? 0 : $urandom_range(2, 8);
+      burst_hold = 1'b0;
+      beat_gap_percent = $urandom_range(40);
+      res_ready_percent = $urandom_range(20, 100);
+      response_error_percent = $urandom_range(20);
+      dispatch_gap_percent = $urandom_range(50);
+      slot_count = $urandom_range(1, 4);
+      for (int i = 0; i < 250; i++) begin
+        queue_random_request(40, 8, 80, 15);
+      end
+      wait_idle("random", 50000);
+    end
+    if (lines_unhashable == 0 || interleave_events == 0 || read_errors == 0) begin
+      fail("random: no unhashable line, interleave or read error was exercised");
+    end
+  endtask
+
   // MAIN SEQUENCE
-  int seed = 1;
-  int random_lines = 12000;
+  string test = "";
+  int    seed = 1;
+  int    random_lines = 4000;
 
   initial begin
+    void'($value$plusargs("test=%s", test));
     if ($value$plusargs("seed=%d", seed)) begin
       $display("seed %0d", seed);
     end
@@ -1185,122 +1476,27 @@ module mee_slice_tb;
     install_keys(0);
     request_hash_keys();
 
-    // Uncontended latency of one line, alone and with a pad that shares its second wave
-    measure_latency(1'b0, 1'b0);
-    measure_latency(1'b1, 1'b1);
-
-    // Reference model lines
-    run_reference_lines();
-    wait_idle("reference lines", 4000);
-    $display("reference lines: %0d results checked", results_checked);
-
-    // Keystream vectors through reads with zero data, so xo_data is the keystream itself
-    for (int i = 0; i < 64; i += 4) begin
-      queue_request(KIND_READ, 1'b0, keystream_vectors[i][485:484], keystream_vectors[i][352:344],
-                    keystream_vectors[i][343:296], keystream_vectors[i][293:260], 1'b0, 4, '0, 1'b0);
-    end
-    wait_idle("keystream vectors", 4000);
-
-    // Pads of the reference model
-    for (int i = 0; i < 16; i++) begin
-      queue_request(KIND_PAD, 1'b1, pad_vectors[i][253:252], pad_vectors[i][248:240], pad_vectors[i][239:192],
-                    34'd0, 1'b0, 4, '0, 1'b0);
-    end
-    wait_idle("pads", 4000);
-
-    // Write lines in a pass, with controller responses before and after the hash
-    for (int i = 0; i < 24; i++) begin
-      queue_random_request(100, 0, 100, 0);
-    end
-    response_wait_max = 30;
-    wait_idle("writes", 8000);
-
-    // Back-to-back lines of one slot, outside and inside a pass
-    measure_stream(30, 1'b0, "stream outside a pass");
-    measure_stream(30, 1'b1, "stream in a pass");
-
-    // Alternating beats: a read and a write line are both hashed, two lines of one direction are
-    // not, and a line in a pass is not hashed after its beats alternated with a line outside any pass
-    alternate_pairs("read and write alternate", KIND_READ, 1'b1, KIND_WRITE, 1'b1, 8, 16, 0);
-    alternate_pairs("two reads alternate", KIND_READ, 1'b1, KIND_READ, 1'b1, 8, 0, 16);
-    alternate_pairs("read outside a pass alternates", KIND_READ, 1'b0, KIND_READ, 1'b1, 8, 0, 8);
-    alternate_pairs("two writes alternate", KIND_WRITE, 1'b1, KIND_WRITE, 1'b1, 8, 0, 16);
-
-    // A controller error on one read beat: counted only, like a bad write strobe
-    begin
-      int folded_before;
-      int unhashable_before;
-      folded_before = folded_results;
-      unhashable_before = lines_unhashable;
-      for (int i = 0; i < 8; i++) begin
-        queue_request(KIND_READ, 1'b1, 2'(i), 9'd42, 48'(i), 34'(i), 1'b0, i % 4, '0, 1'b1);
-      end
-      wait_idle("read errors", 2000);
-      $display("read errors: %0d lines folded, %0d counted only", folded_results - folded_before,
-               lines_unhashable - unhashable_before);
-      if (folded_results != folded_before || lines_unhashable - unhashable_before != 8) begin
-        fail("read errors: every line with an error beat must be counted only");
-      end
-    end
-
-    // Beats every cycle against the waves: a backlog of ready lines keeps the buffer port busy while
-    // new keystream blocks wait for it, so forced writes must take the port
-    for (int round = 0; round < 4; round++) begin
-      hold_beats = 1'b1;
-      for (int i = 0; i < 40; i++) begin
-        queue_random_request(30, 5, 0, 0);
-      end
-      wait_ready_lines("flood", 12);
-      hold_beats = 1'b0;
-      wait_idle("flood", 4000);
-    end
-
-    reset_in_traffic();
-
-    // Random mix in blocks of 250 lines, each block with its own beat order, gaps, back-pressure,
-    // error rate and number of key slots
-    for (int block = 0; block < (random_lines + 249) / 250; block++) begin
-      random_beat_order = $urandom_range(2) == 0;
-      burst_percent = $urandom_range(1) == 0 ? 0 : $urandom_range(2, 8);
-      burst_hold = 1'b0;
-      beat_gap_percent = $urandom_range(40);
-      res_ready_percent = $urandom_range(20, 100);
-      response_error_percent = $urandom_range(20);
-      dispatch_gap_percent = $urandom_range(50);
-      slot_count = $urandom_range(1, 4);
-      for (int i = 0; i < 250; i++) begin
-        queue_random_request(40, 8, 80, 15);
-      end
-      wait_idle("random", 50000);
-    end
-    slot_count = 4;
-    burst_percent = 0;
-    burst_hold = 1'b0;
-
-    // Keystream for 32 lines in a pass first, then all their beats at once: the slice must raise
-    // hash_busy and hold the beats that come after it
-    random_beat_order = 1'b0;
-    beat_gap_percent = 0;
-    res_ready_percent = 30;
-    dispatch_gap_percent = 0;
-    for (int round = 0; round < 3; round++) begin
-      hold_beats = 1'b1;
-      for (int i = 0; i < 32; i++) begin
-        queue_random_request(50, 0, 100, 0);
-      end
-      wait_ready_lines("hash pressure", 32);
-      hold_beats = 1'b0;
-      wait_idle("hash pressure", 4000);
-    end
+    case (test)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "writes":       test_writes();
+      "interleave":   test_interleave();
+      "flood":        test_flood();
+      "hash_busy":    test_hash_busy();
+      "packing":      test_packing();
+      "reset":        test_reset();
+      "scan_capture": scan_capture();
+      "random":       test_random();
+      default:        fail($sformatf("unknown test '%s'", test));
+    endcase
 
     traffic_on = 1'b0;
     $display("beats checked %0d, results checked %0d, lines counted only %0d, read lines with an error beat %0d",
              beats_checked, results_checked, lines_unhashable, read_errors);
     $display("interleaved beats %0d, hash_busy high in %0d cycles, xf_ready low in %0d cycles, longest %0d",
              interleave_events, busy_cycles, ready_low_cycles, ready_low_longest);
-    if (ready_low_cycles == 0 || busy_cycles == 0 || lines_unhashable == 0 || interleave_events == 0
-        || read_errors == 0) begin
-      fail("a stall or error case was never exercised");
+    if (beats_checked == 0) begin
+      fail("no beat was checked");
     end
     if (!failed) begin
       $display("BENCH PASS");
