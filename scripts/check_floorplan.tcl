@@ -70,7 +70,16 @@ set core_width [expr {$core_ux - $core_lx}]
 set core_height [expr {$core_uy - $core_ly}]
 set aspect [expr {$core_width / $core_height}]
 set areas [cell_areas]
-set utilization [expr {100 * ([dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]) / [core_area]}]
+
+# Fill of a routed layout takes no room from the logic
+set fill_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    set fill_area [expr {$fill_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set utilization [expr {100 * ([dict get $areas cells] - $fill_area + [dict get $areas taps] + [dict get $areas macros]) / [core_area]}]
 if {$level eq "mee_slice"} {
   check outline:aspect [near $aspect 1.0 $slice_aspect_tolerance] \
     [format "core %.2f x %.2f um, width over height %.3f" $core_width $core_height $aspect]
@@ -88,7 +97,7 @@ if {$level eq "mee_slice"} {
 }
 if {$is_placed} {
   check outline:placed_utilization [expr {$utilization <= $placed_utilization_max}] \
-    [format "%.2f%% after placement repair, room for the clock tree up to %.0f%%" \
+    [format "%.2f%% after placement repair, without fill, room for the clock tree up to %.0f%%" \
       $utilization $placed_utilization_max]
 }
 
