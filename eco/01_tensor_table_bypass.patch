@@ -96,7 +96,7 @@
    logic [63:0]       int_data;
    logic              entry_clk;
    logic              int_clk;
-@@ -195,9 +202,50 @@
+@@ -195,9 +202,52 @@
    end
  
    // TABLE DATA REGISTER
@@ -111,7 +111,9 @@
 +  // goes ahead, so the matches are registered per bank and the captured bank picks its own.
 +  // The request unit chooses each bank's tensor late in the cycle, so both of its candidates
 +  // are compared and the choice then picks a result. The write register's data is taken as
-+  // the bank sees it, which is the value that the base netlist already carries to the macro.
++  // the bank sees it, which is the value that the base netlist already carries to the macro;
++  // its line count for entry_open comes straight from the register, off the initialization's
++  // select.
 +  logic open_aw;
 +  logic open_ar;
 +  logic update_aw;
@@ -150,7 +152,7 @@
  
    mee_clock_gate u_entry_gate (
      .clk       (clk),
-@@ -208,7 +256,13 @@
+@@ -208,7 +258,13 @@
  
    always_ff @(posedge entry_clk) begin
      entry <= lookup_data;
@@ -158,7 +160,7 @@
 +    if (lookup_update_forward[capture_bank]) begin
 +      entry_open <= int_write_data[15:2] != '0;
 +    end else if (lookup_forward[capture_bank]) begin
-+      entry_open <= bank_wdata[capture_bank][15:2] != '0;
++      entry_open <= write_data[capture_bank][15:2] != '0;
 +    end else begin
 +      entry_open <= bank_rdata[capture_bank][15:2] != '0;
 +    end

@@ -556,7 +556,12 @@ if {$eco_setup < 0 || $eco_hold < 0} {
   global_route -start_incremental
   set_dont_touch [get_cells $base_cells]
   repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin
+
+  # Hold is repaired only where it fails: with a margin the repair also pads paths of the base
+  # that meet hold, far from the change
+  if {$eco_hold < 0} {
+    repair_timing -hold -hold_margin 0
+  }
   unset_dont_touch [get_cells $base_cells]
   legalize_added
   route_touched eco_repair
