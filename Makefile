@@ -8,7 +8,7 @@ LEVELS := mee_slice mee
 
 .PHONY: check-floorplan-mee_eco scan-shift-mee_eco eco-frozen eco-frozen-check pictures eco-sources eco-layout all rtl-lint model vectors-check model-test synth-slice synth-top equiv-slice equiv-top \
 	signoff-early signoff signoff-slice signoff-top signoff-eco ci ci-signoff ci-signoff-top ci-signoff-slice \
-	ci-flow test FORCE
+	ci-signoff-eco ci-flow test FORCE
 .DELETE_ON_ERROR:
 
 all: synth-slice synth-top
@@ -236,21 +236,36 @@ signoff: signoff-top signoff-eco backend-checks eco-checks handoff pictures \
 	$(foreach level,$(LEVELS),check-floorplan-$(level) scan-shift-$(level))
 
 # CI
-# The two levels' bench, coverage and mutant checks each compile the top's bench, which takes
-# most of their time, so they run side by side with the slice's flow.
+# The top's bench, coverage and mutant checks compile the top-level bench, which takes most of
+# CI's time, so they run side by side with the slice's checks, the ECO revision's bench and the
+# slice's flow. Each target prints when it starts and ends.
+ci_stamp = @echo "$@: $(1) $$(date +%T)"
+
 ci-signoff-top:
+	$(call ci_stamp,start)
 	signoff run signoff/mee.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES)
+	$(call ci_stamp,end)
 
 ci-signoff-slice:
-	signoff run signoff/mee_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES)
+	$(call ci_stamp,start)
+	signoff run signoff/mee_slice.toml --only lock,design,bench,coverage,mutants -j 3
+	$(call ci_stamp,end)
 
-ci-signoff: ci-signoff-top ci-signoff-slice
+ci-signoff-eco: $(ECO_SRC)/done
+	$(call ci_stamp,start)
+	signoff run signoff/mee_eco.toml --only lock,design,bench -j 3
+	$(call ci_stamp,end)
+
+ci-signoff: ci-signoff-top ci-signoff-slice ci-signoff-eco
 
 # The slice's flow runs through placement, whose netlist is proved against the RTL
-ci-flow: model-test vectors-check place-slice equiv-slice signoff-early check-floorplan-mee_slice
+ci-flow:
+	$(call ci_stamp,start)
+	$(MAKE) model-test vectors-check place-slice equiv-slice signoff-early check-floorplan-mee_slice
+	$(call ci_stamp,end)
 
 ci:
-	$(MAKE) -j 3 ci-signoff-top ci-signoff-slice ci-flow
+	$(MAKE) -j 4 ci-signoff-top ci-signoff-slice ci-signoff-eco ci-flow
 
 test: ci
 
