@@ -181,10 +181,13 @@ proc driver_inst {net} {
 
 # ECO REGION
 # The partial blockage that the floorplan kept beside the tensor table's read data
+# The legalizer keeps every cell off a placement blockage, partial or not, so the blockage goes
+# once its box is known: the change takes the room that it kept.
 set eco_box ""
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
     set eco_box [[$blockage getBBox] getBox]
+    odb::dbBlockage_destroy $blockage
   }
 }
 if {$eco_box eq ""} {
