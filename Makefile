@@ -289,8 +289,8 @@ include flow/handoff.mk
 # generated from the ECO stage's reports and committed; sign-off of the ECO first checks it.
 eco-frozen: $(BUILD)/mee_eco/6_final.odb
 	python3 scripts/eco_frozen.py --config signoff/mee_eco.toml --removed $(BUILD)/mee_eco/reports/eco_removed.txt \
-	  --patch $(BUILD)/mee_eco/eco_patch.tcl
+	  --registers $(BUILD)/mee_eco/reports/eco_registers.txt
 
 eco-frozen-check: $(BUILD)/mee_eco/6_final.odb
 	python3 scripts/eco_frozen.py --config signoff/mee_eco.toml --removed $(BUILD)/mee_eco/reports/eco_removed.txt \
-	  --patch $(BUILD)/mee_eco/eco_patch.tcl --check
+	  --registers $(BUILD)/mee_eco/reports/eco_registers.txt --check

@@ -335,6 +335,7 @@ while {[gets $chain_file line] >= 0} {
 }
 close $chain_file
 
+set new_registers {}
 foreach flop $eco_flops {
   lassign $flop name master_name output_pin output data peers
   set flop_x $eco_x
@@ -362,7 +363,10 @@ foreach flop $eco_flops {
   if {$master eq "NULL"} {
     error "no scan flop for $master_name"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  # Brackets in a register's name are escaped in the database, as in the base's own registers,
+  # so that the netlist and the parasitics written from it name the flop alike
+  set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
+  lappend new_registers [$inst getName]
   $inst setLocation $flop_x $flop_y
   $inst setPlacementStatus PLACED
   [$inst findITerm $output_pin] connect [resolve $output]
@@ -406,6 +410,10 @@ foreach flop $eco_flops {
   }
   set chains $updated
 }
+
+set register_file [open $reports/eco_registers.txt w]
+puts $register_file [join $new_registers \n]
+close $register_file
 
 set chain_file [open $reports/scan_chains.txt w]
 puts $chain_file [join $chains \n]
