@@ -96,7 +96,7 @@
    logic [63:0]       int_data;
    logic              entry_clk;
    logic              int_clk;
-@@ -195,9 +202,52 @@
+@@ -195,9 +202,58 @@
    end
  
    // TABLE DATA REGISTER
@@ -140,19 +140,25 @@
 +    lookup_update_forward <= update_match;
 +  end
 +
++  // The macro data as the base selects it stays a net of its own, so that the change can take
++  // it from the base's layout
++  (* keep *) logic [63:0] read_data;
++
++  assign read_data = bank_rdata[capture_bank];
++
 +  always_comb begin
 +    if (lookup_update_forward[capture_bank]) begin
 +      lookup_data = int_write_data;
 +    end else if (lookup_forward[capture_bank]) begin
 +      lookup_data = bank_wdata[capture_bank];
 +    end else begin
-+      lookup_data = bank_rdata[capture_bank];
++      lookup_data = read_data;
 +    end
 +  end
  
    mee_clock_gate u_entry_gate (
      .clk       (clk),
-@@ -208,7 +258,13 @@
+@@ -208,7 +264,13 @@
  
    always_ff @(posedge entry_clk) begin
      entry <= lookup_data;
@@ -162,7 +168,7 @@
 +    end else if (lookup_forward[capture_bank]) begin
 +      entry_open <= write_data[capture_bank][15:2] != '0;
 +    end else begin
-+      entry_open <= bank_rdata[capture_bank][15:2] != '0;
++      entry_open <= read_data[15:2] != '0;
 +    end
      entry_version_max <= &lookup_data[63:16];
    end
