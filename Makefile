@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LEVELS := mee_slice mee
 
-.PHONY: check-floorplan-mee_eco scan-shift-mee_eco eco-frozen eco-frozen-check pictures eco-sources eco-layout all rtl-lint model vectors-check model-test synth-slice synth-top equiv-slice equiv-top \
+.PHONY: eco-bench-on-base check-floorplan-mee_eco scan-shift-mee_eco eco-frozen eco-frozen-check pictures eco-sources eco-layout all rtl-lint model vectors-check model-test synth-slice synth-top equiv-slice equiv-top \
 	signoff-early signoff signoff-slice signoff-top signoff-eco ci ci-signoff ci-signoff-top ci-signoff-slice \
 	ci-signoff-eco ci-flow test FORCE
 .DELETE_ON_ERROR:
@@ -232,7 +232,7 @@ signoff-eco: signoff-slice eco-frozen-check $(BUILD)/mee_eco/6_final.def $(BUILD
 	signoff run signoff/mee_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) -D slice_views=$(SLICE_VIEW_DIR)
 
 # The project's own checks of what the command does not judge, and the hand-off views
-signoff: signoff-top signoff-eco backend-checks eco-checks handoff pictures \
+signoff: signoff-top signoff-eco backend-checks eco-checks eco-bench-on-base handoff pictures \
 	$(foreach level,$(LEVELS),check-floorplan-$(level) scan-shift-$(level))
 
 # CI
@@ -283,6 +283,27 @@ $(BUILD)/mee/unit_picture.png $(BUILD)/mee_eco/unit_picture.png: $(BUILD)/%/unit
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
+
+# ECO TESTBENCH ON THE BASE RTL
+# The ECO's testbench runs the base RTL too, where its run without the fence must fail on the
+# reads that take the old version before the last B, and every other run must pass.
+ECO_ON_BASE := $(BUILD)/eco/on_base
+ECO_FENCE_LOG := '$(ECO_ON_BASE)/signoff/bench/run.test=ordering,no_fence.log'
+
+eco-bench-on-base: $(ECO_SRC)/done
+	@mkdir -p $(ECO_ON_BASE)
+	sed 's#$(ECO_SRC)/rtl/#rtl/#' designs/mee_eco.json > $(ECO_ON_BASE)/design.json
+	sed 's#^design = .*#design = "$(ECO_ON_BASE)/design.json"#' signoff/mee.toml > $(ECO_ON_BASE)/mee.toml
+	signoff run $(ECO_ON_BASE)/mee.toml --only design,bench --out $(ECO_ON_BASE)/signoff -j 2 \
+	  > $(ECO_ON_BASE)/signoff.log 2>&1; test $$? -eq 1
+	grep -q '^PASS  design' $(ECO_ON_BASE)/signoff.log
+	grep -q '^FAIL  bench        15 of 16 items passed' $(ECO_ON_BASE)/signoff.log
+	for offset in -6 -5 -4 -3; do \
+	  grep -q "taken $$offset cycles from the last B of its write pass used version 0, not the committed 1" \
+	    $(ECO_FENCE_LOG) || exit 1; \
+	done
+	test "$$(grep -c '^BENCH FAIL cycle' $(ECO_FENCE_LOG))" -eq 5
+	@echo "eco-bench-on-base: the run without the fence fails on the base RTL as it should"
 
 # ECO SIGN-OFF LISTS
 # The [frozen] table excepts the ECO's new registers and the gates that it removed. The list is
