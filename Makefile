@@ -7,7 +7,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LEVELS := mee_slice mee
 
 .PHONY: eco-bench-on-base check-floorplan-mee_eco scan-shift-mee_eco eco-frozen eco-frozen-check pictures eco-sources eco-layout all rtl-lint model vectors-check model-test synth-slice synth-top equiv-slice equiv-top \
-	signoff-early signoff signoff-slice signoff-top signoff-eco ci ci-signoff ci-signoff-top ci-signoff-slice \
+	signoff-early signoff signoff-slice signoff-top signoff-eco release release-slice release-top \
+	release-eco ci ci-signoff ci-signoff-top ci-signoff-slice \
 	ci-signoff-eco ci-flow test FORCE
 .DELETE_ON_ERROR:
 
@@ -216,10 +217,10 @@ signoff-early: $(BUILD)/mee_slice/3_place.def $(BUILD)/mee/synth/mee.v $(SLICE_E
 
 # The whole run of every level, from a clean checkout to GDS. The slice is signed off first,
 # because the top's run and the ECO's need the slice's pass on the same GDS and RTL. Each run
-# applies the release bars and records its figures in runs/signoff.csv; SIGNOFF_FLAGS= runs
-# the plain sign-off instead.
-SIGNOFF_FLAGS ?= --release --record
+# records its figures in runs/signoff.csv, which a release run then holds the figures to.
+SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= 12
+RELEASE_JOBS ?= 6
 
 signoff-slice: $(BUILD)/mee_slice/6_final.def $(BUILD)/mee_slice/6_final.gds
 	signoff run signoff/mee_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
@@ -234,6 +235,21 @@ signoff-eco: signoff-slice eco-frozen-check $(BUILD)/mee_eco/6_final.def $(BUILD
 # The project's own checks of what the command does not judge, and the hand-off views
 signoff: signoff-top signoff-eco backend-checks eco-checks eco-bench-on-base handoff pictures \
 	$(foreach level,$(LEVELS),check-floorplan-$(level) scan-shift-$(level))
+
+# RELEASE
+# The release bars on the same layouts, each level once its sign-off has recorded its figures
+release-slice: signoff-slice
+	signoff run signoff/mee_slice.toml --release -j $(RELEASE_JOBS) --out $(BUILD)/release/mee_slice
+
+release-top: signoff-top
+	signoff run signoff/mee.toml --release -j $(RELEASE_JOBS) -D slice_views=$(SLICE_VIEW_DIR) \
+	  --out $(BUILD)/release/mee
+
+release-eco: signoff-eco
+	signoff run signoff/mee_eco.toml --release -j $(RELEASE_JOBS) -D slice_views=$(SLICE_VIEW_DIR) \
+	  --out $(BUILD)/release/mee_eco
+
+release: signoff release-slice release-top release-eco
 
 # CI
 # The top's bench, coverage and mutant checks compile the top-level bench, which takes most of

@@ -520,13 +520,23 @@ later, finds the pass closed and is accepted. One accepted in q-5 or earlier
 can be looked up in q-4 or earlier and is then refused. This holds in both
 revisions.
 
+The request unit chooses each bank's tensor late in the read cycle, from the
+AW and the AR request. The compares are therefore made on both candidates,
+and the bank's choice then picks a result, which keeps them off the late
+choice. The table write register's entry is taken as the bank sees it, the
+same value that the base carries to the macro's write data.
+
 The tensor table synthesized alone, with the top's libraries and settings,
 grows from 1,357 cells and 294 flops to 1,461 cells and 298 flops with the
 bypass, so the bypass takes 104 cells and four flops. The plan asked for
 about 100 gates and three flops. The fourth flop comes from the per-bank
 matches. In the top's netlist the bypass changes the inputs of the 49 bits of
 ``entry`` that the request unit uses (``entry[1]`` and ``entry[63:16]``) and
-of ``entry_open`` and ``entry_version_max``, and no other register.
+of ``entry_open`` and ``entry_version_max``, and no other register. On the
+routed top the change adds 354 cells, more than the 300 that the
+requirements allow, because the flat netlist's registers of both write
+sources give only QN, and the compares and their repair come on top (record
+"ECO stage on the base's routed database"). This is listed as open.
 
 Requests that meet the close
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
