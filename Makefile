@@ -1,7 +1,7 @@
 BUILD := build
 THREADS := 4
-# Cores for each sign-off run in CI, where two run beside the slice's flow
-SIGNOFF_CORES ?= 6
+# Cores of the top's sign-off checks in CI, the longest of the four CI jobs
+SIGNOFF_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LEVELS := mee_slice mee
