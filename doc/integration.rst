@@ -11,7 +11,7 @@ and the function, latencies and bounds in the specification.
 Placement and pins
 ==================
 
-The block's die is 523.3 x 223.6 um (core 521.1 x 221.4 um), about 2.35:1
+The block's die is 519.8 x 221.9 um (core 517.6 x 219.8 um), about 2.34:1
 with its long edges north and south. It is wider than 2:1 because the row of
 four slices sets its width and the tallest macro sets its height, as the
 specification derives (Top outline).

@@ -1341,17 +1341,17 @@ macros stack to 67 um on the west edge.
 Top outline
 -----------
 
-The top's core is 521.1 x 221.4 um (2.35:1) with the slices of the top's
-route, and the strips set both sizes:
+The top's core is 517.6 x 219.8 um (2.36:1) and its die 519.8 x 221.9 um.
+The slices of the top's route and the strips set both sizes:
 
-- width: four slice dies of 126.1 um and three channels of 5.5 um, 521.1 um
-  with the margin to the first slice,
-- height: the south strip (3.5 um), the slice row (126.4 um), a halo of
-  0.5 um, and the north strip (91.0 um), which holds the 84 um MAC-table
+- width: four slice dies of 125.28 um and three channels of 5.4 um, 517.3 um,
+  and the margin to the first slice,
+- height: the south strip (3.51 um), the slice row (124.74 um), a halo of
+  0.54 um, and the north strip (90.99 um), which holds the 84 um MAC-table
   macros, their halo and a 6.2 um band for the west pins.
 
 The outline is therefore not 2:1. A 2:1 die of the same width would be
-262 um tall instead of 224 um, 17% more area, and the added height would hold
+260 um tall instead of 222 um, 17% more area, and the added height would hold
 nothing, because the top's own cells take only 4,699 um2 in a north strip of
 about 47,000 um2 (record "Top placement timing at SS").
 
