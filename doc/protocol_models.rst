@@ -325,16 +325,19 @@ Counterexamples and testbench runs
      - key load and install; read of tensor 0 on ID 1; open of a read pass
        on tensor 0; open taken and its pad requested; table write takes the
        port; read looked up, found the read pass open and was folded
-     - not covered yet; belongs in ``ordering``
+     - ``ordering +no_fence`` of the ECO's testbench (a read two cycles after
+       the open is counted, one before it is not)
    * - read outstanding across a write pass (finding 1)
      - read of tensor 0 sent; open of a write pass, its line, pad and line
        results and close; read looked up after the close with the new
        version
-     - not covered yet; belongs in ``ordering``
+     - ``ordering +no_fence`` of the ECO's testbench (a read held behind its
+       ID across a whole write pass uses the committed version)
    * - bad strobe and a shorter read pass (finding 2)
      - write pass of two lines with the second line's strobes partial;
        read pass of one line over the first; poison cleared
-     - ``malformed`` has the bad strobes but not the shorter read pass
+     - ``ordering +no_fence`` of the ECO's testbench (a bad strobe on one
+       line, then a read pass over the other line clears poison)
 
 .. list-table:: Seeded faults (``make -C models faults``)
    :header-rows: 1
@@ -371,14 +374,13 @@ Counterexamples and testbench runs
    * - ECO bypass without the table write register (pipeline model)
      - lookup missed a table write queued before its data register
      - 8,624
-     - not covered yet; a read looked up in the cycle in which the close is
-       queued (three cycles before the last B) belongs in ``ordering``
+     - ``ordering +no_fence`` of the ECO's testbench (the read three cycles
+       before the last B)
    * - ECO bypass without the integrity update register (pipeline model)
      - lookup missed a table write queued before its data register
      - 1,084
-     - not covered yet; a read looked up in the cycle before the close is
-       queued (four and five cycles before the last B) belongs in
-       ``ordering``
+     - ``ordering +no_fence`` of the ECO's testbench (the reads four to six
+       cycles before the last B)
 
 The state counts vary between runs because four threads race to the first
 error. Each fault is made by ``sed`` on a copy of the model in
