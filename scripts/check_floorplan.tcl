@@ -187,7 +187,25 @@ if {$level eq "mee_slice"} {
   }
   check macro:mac_table_east_edge [near $mac_east $core_ux 0.05] [format "east edge at %.3f" $mac_east]
 
-  # ECO room beside the tensor table's read data
+  # ECO room beside the tensor table's read data. The ECO stage takes the blockage off and puts
+  # its gates there, so on the ECO's layout the gates are counted in the room instead.
+  if {[info exists ::env(ECO_REGION)]} {
+    lassign $::env(ECO_REGION) ex0 ey0 ex1 ey1
+    set inside 0
+    set eco_gates 0
+    foreach inst [$block getInsts] {
+      if {![string match eco_cell_* [$inst getName]]} {
+        continue
+      }
+      incr eco_gates
+      lassign [box_of $inst] x0 y0 x1 y1
+      if {$x0 >= $ex0 - 1 && $x1 <= $ex1 + 1 && $y0 >= $ey0 - 1 && $y1 <= $ey1 + 1} {
+        incr inside
+      }
+    }
+    check macro:eco_region_used [expr {$eco_gates > 0 && 2 * $inside >= $eco_gates}] \
+      "$inside of $eco_gates ECO gates in the region kept for them"
+  }
   set eco_found 0
   foreach blockage [$block getBlockages] {
     set density [$blockage getMaxDensity]
@@ -200,7 +218,9 @@ if {$level eq "mee_slice"} {
       set eco_found 1
     }
   }
-  check macro:eco_region_present $eco_found "partial placement blockage beside the tensor table"
+  if {![info exists ::env(ECO_REGION)]} {
+    check macro:eco_region_present $eco_found "partial placement blockage beside the tensor table"
+  }
 }
 
 # KEEP-OUTS
