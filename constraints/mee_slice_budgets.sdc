@@ -3,14 +3,14 @@
 # assumed a top register and a repeated wire in front of each port. Flat timing of the routed
 # hierarchy showed the top spending more on every port group, so sign-off holds the slice to
 # the measured shares here, over the delays of the interface constraints. Each is the top's
-# worst share over the four slices plus 30 ps for the top's own driver against the BUFx4 that
-# sign-off puts on each port.
+# worst share over the four slices, in the base and in the ECO revision, plus 30 ps for the
+# top's own driver against the BUFx4 that sign-off puts on each port.
 source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]
 
 # Dispatch, round keys, write responses and the registered reset
 set north_inputs [get_ports {core_rst_n rq_* rk_* bq_*}]
-set_input_delay {*}$core_reference -max 680 $north_inputs
+set_input_delay {*}$core_reference -max 730 $north_inputs
 set_input_delay {*}$core_reference -min 0 $north_inputs
 
 # The result handshake's ready comes straight from a top register beside the slices, and feeds

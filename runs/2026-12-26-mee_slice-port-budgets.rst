@@ -262,3 +262,21 @@ What is left
 - A new layout of the slice against the new budgets was tried once: it took 48,322 cells and
   14.2% SLVT, and its fast-corner hold after routing fell to +3.7 ps (from +9.9 ps) and the top's
   to +0.9 ps, so it was not taken.
+
+The ECO revision
+----------------
+
+Flat timing of the ECO revision's routed top in the release run (record "Release 1.0 run") found
+the top over the general input budget at one port group:
+
+.. code-block:: text
+
+   * input setup share 697.1 ps (69.7% of the period) at u_slice0/rq_tensor[8], budget 680.0 ps; worst path through it u_request.stage3[52]$_DFF_P_/QN to u_slice0/u_request.input_tensor_q[8]$_DFF_P_/D, flat slack 48.3 ps
+   FAIL: slice port budgets, top over the budget in * input setup of 6 port groups of signoff/mee_slice.toml in mode func, corner SS
+
+The ECO's compares of the two request candidates load the request unit's tensor bits, which
+the top also sends to every slice's ``rq_tensor``. The ECO stage keeps every base cell as it was,
+so the path is not buffered again. The general input budget became 0.73 ns (697.1 ps plus
+30 ps, rounded up), which holds both revisions; the slice's port path with the least slack under
+the old budget had +69.8 ps, so it keeps about +20 ps under the new one, and the slice's sign-off
+was run again against it.

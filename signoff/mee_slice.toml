@@ -24,7 +24,7 @@ model = ["sim/macros/fakeram7_128x64.sv"]
 
 # PORT BUDGETS
 # Each is the top's share of the period on its worst path to or from the four slices in the
-# routed top, by flat timing, plus 30 ps for the top's own driver. The tester takes 40% of
+# routed top of either revision, by flat timing, plus 30 ps for the top's own driver. The tester takes 40% of
 # each clock period at the scan ports, and the top's scan links up to 200 ps more.
 [[timing.port]]
 name = "scan_*"
@@ -48,10 +48,12 @@ input_ns = [0.0, 0.7]
 name = "res_ready"
 input_ns = [0.0, 0.39]
 
-# Other ports reach top registers through the top's decode, each through a BUFx4 with 4 fF
+# Other ports reach top registers through the top's decode, each through a BUFx4 with 4 fF.
+# The ECO revision's compares load the request unit's tensor bits, which the top sends on to
+# rq_tensor, so the inputs take its share.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.68]
+input_ns = [0.0, 0.73]
 output_ns = [0.0, 0.64]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
