@@ -1245,8 +1245,12 @@ notes.
      - 5.0 mW
 
 Cell power for the analysis comes from the workload's switching activity.
-No IR figure exists yet, because sign-off's power and IR checks have not
-run on a layout whose workload run passes.
+In the release run (record "Release 1.0 run") a slice draws 44.3 mW on its
+own testbench's workload and drops 0.85% on VDD and 0.81% on VSS; the top
+draws 205.8 mW with its slices and drops 1.36% and 1.53% at the assumed bumps
+of the integration notes, 2.34% per rail at most together. The figures rest
+on the typical-only SRAM views and the specification's macro powers, so they
+are estimates.
 
 Sizes and margins
 =================
@@ -1258,37 +1262,58 @@ Planned and built sizes
 -----------------------
 
 The requirements planned 28,000 cells a slice and 14,000 for the top's own
-logic. Both plans are corrected here from the first syntheses. The function
-is not cut to fit them.
+logic, 126,000 in all. Both plans are corrected here from the first
+syntheses, and the function is not cut to fit them. The corrected slice
+plan holds the mask block of each line in a pass (design review S1), which
+needs the third round lane, so R = 3 where the requirements planned 2 and
+accept 3. Its estimate before the RTL was 35,700 cells, and the top's 14,500,
+157,300 in all.
 
-.. list-table:: Cells by level
+.. list-table:: Cells by level, as sign-off counts them in the release run
    :header-rows: 1
-   :widths: 16 12 16 18 18 20
+   :widths: 22 12 14 16 16 20
 
    * - level
      - planned
-     - estimated before the RTL
+     - corrected plan
      - synthesized
      - placed
      - cells setting of the limits
-   * - ``mee_slice``
+   * - ``mee_slice`` (one)
      - 28,000
      - 35,700
-     - 39,954
-     - 43,257
+     - 39,946
+     - 47,601
      - 56,000
-   * - ``mee`` (own)
+   * - ``mee`` (own logic, base)
      - 14,000
      - 14,500
-     - 20,940
-     - 30,101
+     - 21,607
+     - 36,341
      - 28,000
+   * - ``mee`` (own logic, ECO)
+     - 14,000
+     - 14,500
+     - 21,809
+     - 36,675
+     - 28,000
+   * - all levels, base
+     - 126,000
+     - 157,300
+     - 181,391
+     - 226,745
+     -
+   * - all levels, ECO
+     - 126,000
+     - 157,300
+     - 181,593
+     - 227,079
+     -
 
-The slice figures come from the record "Slice fixes from the top-level
-testbench" and the top's from "Top placement timing at SS". The placed counts
-add taps, port buffers and the buffers of placement repair. The slice's
-earlier netlist of 38,994 cells ended at 45,743 cells once routed, with its
-clock tree and hold buffers (record "Slice sign-off, physical groups"). The
+The figures come from the release run (record "Release 1.0 run"). The placed
+counts add taps, port buffers, the clock tree and the buffers of placement,
+hold and slew repair. The ECO's synthesized count is that of the changed RTL,
+whose layout adds 354 cells to the base's routed top and removes 20. The
 limits set twice the planned cells, and sign-off allows synthesized cells up
 to 1.5 times that setting.
 
@@ -1370,7 +1395,10 @@ every port group, because its register's clock-to-output alone takes 100 to
 ``xf_data`` and its choice of the next slice for ``res_b`` come on top
 (record "Slice port budgets from flat timing"). Each budget is now the top's
 worst share over the four slices plus 30 ps, because the top's own driver is
-slower than the BUFx4 that sign-off puts on the port, rounded up to 10 ps.
+slower than the BUFx4 that sign-off puts on the port, rounded up to 10 ps. The
+ECO revision's compares load the request unit's tensor bits, and its top
+spends 697 ps on ``rq_tensor``, so the budget of those inputs covers both
+revisions.
 
 The slice's synthesis and layout keep the first budgets of its interface
 constraints, so that the signed-off database rebuilds unchanged. Its
@@ -1389,9 +1417,10 @@ The routed slice meets them with the slack of its own worst path unchanged.
      - basis
    * - ``rq_*``, ``rk_*``, ``bq_*``, ``core_rst_n``
      - in
-     - 680 ps
-     - 290 ps
-     - top's share 649 ps at ``bq_valid``
+     - 730 ps
+     - 240 ps
+     - top's share 649 ps at ``bq_valid`` in the base, 697 ps at ``rq_tensor``
+       in the ECO revision
    * - ``res_ready``
      - in
      - 390 ps
@@ -1455,18 +1484,21 @@ Other margins
    * - one round lane at SS, placed and repaired
      - +41.7 ps of slack
      - period less 30 ps uncertainty and 5% variation
-   * - slice setup and hold slack at SS, routed
-     - +26.2 ps, +23.0 ps
+   * - slice setup at SS and hold at FF, signed off
+     - +21.2 ps, +9.2 ps
+     - 0 ps
+   * - top setup at SS and hold at FF, signed off
+     - +66.7 ps, +12.7 ps
+     - 0 ps
+   * - whole hierarchy, flat, setup at SS and hold at FF
+     - +14.7 ps, +9.9 ps
      - 0 ps
    * - SLVT share, routed slice and top
-     - 10.8%, 13.7%
+     - 10.8%, 4.4%
      - 35%
 
 The lane figure is from the record "Round lane timing and the S-box
-structure", the slice slack from "Slice sign-off, physical groups", the SLVT
-shares from the two routing records. The top is not closed yet. Its flat
-setup slack at SS is -27.7 ps, on the round-key expansion (record "Top clock
-tree and routing").
+structure", the others from the release run (record "Release 1.0 run").
 
 Protocol checks
 ===============
