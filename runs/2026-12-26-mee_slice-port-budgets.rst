@@ -278,5 +278,5 @@ The ECO's compares of the two request candidates load the request unit's tensor 
 the top also sends to every slice's ``rq_tensor``. The ECO stage keeps every base cell as it was,
 so the path is not buffered again. The general input budget became 0.73 ns (697.1 ps plus
 30 ps, rounded up), which holds both revisions; the slice's port path with the least slack under
-the old budget had +69.8 ps, so it keeps about +20 ps under the new one, and the slice's sign-off
-was run again against it.
+the old budget had +69.8 ps, so it keeps about +20 ps under the new one. The slice's release run
+(record "Release 1.0 run") held the slice to it and passed, with +19.8 ps at SS on those inputs.
