@@ -154,3 +154,39 @@ it in a whole run with ``--record``, and later runs are held within 2% of it.
      - 0
      - 0
      - 5,324
+   * - `2026-12-26-mee_slice-port-budgets.rst <2026-12-26-mee_slice-port-budgets.rst>`_
+     - mee with four mee_slice, flat
+     - flat timing of the signed-off layouts, budgets against the top's share
+     - +14.7
+     - 0
+     - +9.9
+     - -
+     - -
+     - -
+   * - `2026-12-26-mee_eco-stage.rst <2026-12-26-mee_eco-stage.rst>`_
+     - mee_eco
+     - ECO stage to GDS, whole sign-off, SIGNOFF FAIL (mutants, size open)
+     - +31.2
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 5,359
+   * - `2026-12-26-release-1.0.rst <2026-12-26-release-1.0.rst>`_
+     - mee_slice
+     - release run, SIGNOFF PASS with the release bars
+     - +19.8
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 8,025
+   * - `2026-12-26-release-1.0.rst <2026-12-26-release-1.0.rst>`_
+     - mee
+     - whole sign-off and release run, both SIGNOFF PASS
+     - +66.7
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 5,324
