@@ -120,6 +120,14 @@ that run and gave:
      - 834
      -
 
+The ECO revision's routed top, every cell coloured by its unit (``scripts/unit_picture.py``,
+``make pictures``): 211 of the 294 new gates stand in the ECO region beside the tensor table
+(TT0, TT1), and the compares with their four registers beside the request and integrity units'
+registers in the middle of the north strip.
+
+.. image:: 2026-12-26-release-mee_eco-units.png
+   :width: 700
+
 The worst setup paths through the bypass at SS, from ``reports/eco_bypass_setup.rpt``:
 
 .. code-block:: text

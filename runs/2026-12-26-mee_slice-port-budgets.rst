@@ -16,6 +16,12 @@ but the top spends more than the budget on every group of slice ports:
    FAIL: slice port budgets, top over the budget in * input setup, * output setup, scan_* input setup,
          xf_* input setup, scan_* output setup of 5 port groups of signoff/mee_slice.toml in mode func, corner SS
 
+The layouts are those of the release run, whose routed top is shown here coloured by unit
+(``scripts/unit_picture.py``); the slices' ports sit in the middle of each slice's north edge.
+
+.. image:: 2026-12-26-release-mee-units.png
+   :width: 700
+
 Worst paths
 -----------
 
