@@ -96,7 +96,7 @@
    logic [63:0]       int_data;
    logic              entry_clk;
    logic              int_clk;
-@@ -195,9 +202,58 @@
+@@ -195,9 +202,60 @@
    end
  
    // TABLE DATA REGISTER
@@ -140,11 +140,13 @@
 +    lookup_update_forward <= update_match;
 +  end
 +
-+  // The macro data as the base selects it stays a net of its own, so that the change can take
-+  // it from the base's layout
++  // The macro data as the base selects it, and its line count test, stay nets of their own, so
++  // that the change can take both from the base's layout
 +  (* keep *) logic [63:0] read_data;
++  (* keep *) logic        read_open;
 +
 +  assign read_data = bank_rdata[capture_bank];
++  assign read_open = read_data[15:2] != '0;
 +
 +  always_comb begin
 +    if (lookup_update_forward[capture_bank]) begin
@@ -158,7 +160,7 @@
  
    mee_clock_gate u_entry_gate (
      .clk       (clk),
-@@ -208,7 +264,13 @@
+@@ -208,7 +266,13 @@
  
    always_ff @(posedge entry_clk) begin
      entry <= lookup_data;
@@ -168,7 +170,7 @@
 +    end else if (lookup_forward[capture_bank]) begin
 +      entry_open <= write_data[capture_bank][15:2] != '0;
 +    end else begin
-+      entry_open <= read_data[15:2] != '0;
++      entry_open <= read_open;
 +    end
      entry_version_max <= &lookup_data[63:16];
    end

@@ -120,21 +120,84 @@ proc nearest_tap {net} {
   return $best
 }
 
-# A reference of the patch: a net of the base, a port, an instance's pin or a net of the change
-proc resolve {reference {tap 1}} {
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return ""
+}
+
+# Below this setup slack in the base a register's net counts as tight
+set tight_slack 100
+
+# On a tight net, the net of a buffer tree whose driver has the most setup slack, the root only
+# where the tree has no buffer. A compare beside the request unit's registers loads their nets,
+# some of which start the base's tightest paths, and the registers' QN is weak (a tag
+# allocation path lost 57 ps to three new loads there), so the new load goes on a buffer.
+proc slack_tap {net} {
+  global tight_slack
+  set best $net
+  set best_slack ""
+  set root [driver_pin $net]
+  if {$root eq "" || [get_property $root slack_max] > $tight_slack} {
+    return $net
+  }
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set current [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$current getName]] || [$current getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && $current ne $net} {
+        set slack [get_property [driver_pin $current] slack_max]
+        if {$best_slack eq "" || $slack > $best_slack} {
+          set best $current
+          set best_slack $slack
+        }
+      } elseif {[string match BUFx* [[$inst getMaster] getName]] && ![string match hold* [$inst getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $best
+}
+
+# A reference of the patch: a net of the base, a port, an instance's pin or a net of the change.
+# A distant load taps the nearest net of the driver's buffer tree, a compare the one with most
+# slack.
+proc tap_net {net tap} {
+  switch $tap {
+    near {return [nearest_tap $net]}
+    slack {return [slack_tap $net]}
+  }
+  return $net
+}
+
+proc resolve {reference {tap near}} {
   global new_nets
   set kind [lindex [split $reference :] 0]
   set name [string range $reference [expr {[string length $kind] + 1}] end]
   switch $kind {
     net {
-      return [expr {$tap ? [nearest_tap [find_net $name]] : [find_net $name]}]
+      return [tap_net [find_net $name] $tap]
     }
     port {
       set bterm [[ord::get_db_block] findBTerm $name]
       if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         error "no port net for $name"
       }
-      return [expr {$tap ? [nearest_tap [$bterm getNet]] : [$bterm getNet]}]
+      return [tap_net [$bterm getNet] $tap]
     }
     pin {
       set split [string last / $name]
@@ -143,7 +206,7 @@ proc resolve {reference {tap 1}} {
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "no net on $name"
       }
-      return [expr {$tap ? [nearest_tap [$iterm getNet]] : [$iterm getNet]}]
+      return [tap_net [$iterm getNet] $tap]
     }
     new {
       if {![dict exists $new_nets $name]} {
@@ -284,7 +347,7 @@ foreach cell $eco_cells {
   lassign $cell name master_name output_pin output connections source
   set inst [$block findInst $name]
   foreach {pin reference} $connections {
-    [$inst findITerm $pin] connect [resolve $reference [expr {![dict exists $near_source $name]}]]
+    [$inst findITerm $pin] connect [resolve $reference [expr {[dict exists $near_source $name] ? "slack" : "near"}]]
   }
 }
 
@@ -342,7 +405,7 @@ foreach flop $eco_flops {
   set flop_y $eco_y
   foreach {pin reference} $data {
     if {$pin eq "D"} {
-      set center [driver_center [resolve $reference 0]]
+      set center [driver_center [resolve $reference none]]
       if {$center ne ""} {
         lassign $center flop_x flop_y
       }
@@ -359,7 +422,10 @@ foreach flop $eco_flops {
       set nearest_distance $distance
     }
   }
-  set master [$db findMaster [scan_master $master_name]]
+  # The registered match drives its select across the north strip to the ECO region, 175 um,
+  # so the flop takes the strongest size of its scan twin rather than buffers on the wire
+  regsub {x[0-9]+_} [scan_master $master_name] x4_ strong_name
+  set master [$db findMaster $strong_name]
   if {$master eq "NULL"} {
     error "no scan flop for $master_name"
   }
@@ -371,7 +437,7 @@ foreach flop $eco_flops {
   $inst setPlacementStatus PLACED
   [$inst findITerm $output_pin] connect [resolve $output]
   foreach {pin reference} $data {
-    [$inst findITerm $pin] connect [resolve $reference 0]
+    [$inst findITerm $pin] connect [resolve $reference none]
   }
   [$inst findITerm CLK] connect [[$nearest findITerm CLK] getNet]
   [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
@@ -560,6 +626,8 @@ extract
 set eco_setup [worst_slack -max]
 set eco_hold [worst_slack -min]
 puts [format "eco: routed setup %.1f ps, hold %.1f ps" $eco_setup $eco_hold]
+report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded -fields {slew capacitance fanout} > $reports/eco_routed_setup.rpt
 
 # A miss on the extracted wires is repaired in one more round, with buffers
 if {$eco_setup < 0 || $eco_hold < 0} {
