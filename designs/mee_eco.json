@@ -49,7 +49,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=passes",
+      "+test=passes +update_race",
       "+test=ordering +no_fence",
       "+test=controller",
       "+test=malformed",

@@ -105,7 +105,7 @@
        fail($sformatf("%s: noc_bresp %0d, expected %0d", t.describe(), noc_bresp, t.resp));
      if (t.forward && !t.mc_b_seen)
        fail($sformatf("%s: B before the controller's B", t.describe()));
-@@ -2480,6 +2501,312 @@
+@@ -2480,6 +2501,399 @@
      expect_outcome(p, 0, "second write pass");
    endtask
  
@@ -415,14 +415,107 @@
 +    short_read_pass();
 +  endtask
 +
++  // NEIGHBOUR TENSORS
++  // Every lookup compares its tensor with each table write in flight, so a compare that lost
++  // one tensor bit would hand a request the entry of its neighbour in that bit. For each bit a
++  // pair of neighbours takes turns. One tensor holds a read pass whose reads the controller
++  // releases together, so that its updates follow one another. The other opens a write pass
++  // among those read lookups, then writes its lines and reads others of its own while the
++  // updates stream.
++
++  localparam int RACE_LINES = 8;         // lines of every pass
++  localparam int RACE_HOLD  = 24;        // the held reads are all at the controller by then
++  localparam int RACE_DELAY = 10;        // release to the first request beside the updates
++  localparam bit [1:0] RACE_SLOT = 2'd1;
++
++  // Tensor of each pair whose bit is 0, unused by the other runs
++  localparam int RACE_LOW [9] = '{'h0a4, 'h0b8, 'h0cb, 'h0d6, 'h0e1, 'h104, 'h117, 'h12a, 'h0e8};
++
++  // The held tensor's read pass closes while the moving tensor's write pass opens and runs
++  task automatic race_trial(int held, int moving);
++    bit [33:0] lines [$];
++    Txn        reads [$];
++    Txn        cfg;
++    Txn        t;
++    Pass       reading;
++    Pass       writing;
++
++    lines_of(held, 0, RACE_LINES, lines);
++    open_pass(held, RACE_SLOT, 0, RACE_LINES, reading);
++    if (reading == null)
++      return;
++
++    // Write pass opened among the held read lookups
++    mc_hold = 1;
++    cfg = packet(moving, RACE_SLOT, 2'd0, RACE_LINES);
++    foreach (lines[i]) begin
++      t = line_read(held, RACE_SLOT, lines[i]);
++      reads.push_back(t);
++      issue(t);
++    end
++    issue(cfg);
++    wait_done(cfg);
++    wait_cycles(RACE_HOLD);
++    writing = cfg.pass;
++    if (writing == null) begin
++      mc_hold = 0;
++      fail($sformatf("write pass on tensor %0d beside the held reads of tensor %0d was refused", moving, held));
++      return;
++    end
++
++    // Lines of the write pass, and reads of lines outside it, through the updates
++    mc_hold = 0;
++    wait_cycles(RACE_DELAY);
++    for (int index = 0; index < RACE_LINES; index++) begin
++      issue(line_write(moving, RACE_SLOT, line_of(moving, index)));
++      issue(line_read(moving, RACE_SLOT, line_of(moving, RACE_LINES + index)));
++      wait_cycles(rng_test.range(1, 4));
++    end
++    wait_closed(writing);
++    wait_closed(reading);
++    wait_idle();
++    expect_outcome(reading, 0, "read pass beside a neighbour's write pass");
++    foreach (reads[i])
++      if (reads[i].rdata != written[reads[i].line()])
++        fail($sformatf("%s: plaintext differs from the last write of the line", reads[i].describe()));
++  endtask
++
++  task automatic race_pair(int bit_index);
++    bit [33:0] lines [$];
++    Pass       p;
++    int        low;
++    int        high;
++
++    low = RACE_LOW[bit_index];
++    high = low | (1 << bit_index);
++    lines_of(low, 0, RACE_LINES, lines);
++    write_pass(low, RACE_SLOT, lines, p);
++    race_trial(low, high);
++    race_trial(high, low);
++    read_pass(low, RACE_SLOT, lines, p);
++    expect_outcome(p, 0, "read pass after both trials of a pair");
++  endtask
++
++  task automatic test_update_race();
++    load_key(RACE_SLOT, rng_test.next128());
++    for (int bit_index = 0; bit_index < 9; bit_index++)
++      race_pair(bit_index);
++  endtask
++
    // CONTROLLER BEHAVIOUR
  
    task automatic test_controller();
-@@ -3220,7 +3547,11 @@
+@@ -3219,8 +3633,16 @@
+     case (test_name)
        "workload":   test_workload();
        "latency":    test_latency();
-       "passes":     test_passes();
+-      "passes":     test_passes();
 -      "ordering":   test_ordering();
++      "passes":     begin
++                      test_passes();
++                      if ($test$plusargs("update_race"))
++                        test_update_race();
++                    end
 +      "ordering":   begin
 +                      test_ordering();
 +                      if ($test$plusargs("no_fence"))
@@ -433,7 +526,24 @@
        "keys":       test_keys();
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -96,6 +96,24 @@
+@@ -89,6 +89,16 @@
+        four pairs, with zero to three reads outside any pass ahead of each
+        write and each read, so that the line is often written and read in
+        different slices (cleared).
++   * - ``+test=passes +update_race``
++     - The pass steps, then for each of the nine tensor bits two tensors
++       that differ only in that bit. The first is written, and then each in
++       turn holds a read pass of eight lines whose controller responses are
++       released together, while the other opens a write pass among the held
++       read lookups, then writes its eight lines and reads eight others of
++       its own as the read pass's updates stream. Every read pass, and a
++       last one of the first tensor, must clear poison, and the held reads
++       must return the plaintext last written. The ECO revision runs this
++       in place of ``+test=passes``.
+    * - ``+test=ordering``
+      - Reads released in the cycles right after the last B of a write pass
+        (the version they use is printed, and from the third cycle on it must
+@@ -96,6 +106,24 @@
         four writes on one ID with the controller answering the first last,
         writes outside a write pass and during a read pass, a second write
         pass of the same plaintext (new version, new ciphertext).
