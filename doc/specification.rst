@@ -532,11 +532,14 @@ bypass, so the bypass takes 104 cells and four flops. The plan asked for
 about 100 gates and three flops. The fourth flop comes from the per-bank
 matches. In the top's netlist the bypass changes the inputs of the 49 bits of
 ``entry`` that the request unit uses (``entry[1]`` and ``entry[63:16]``) and
-of ``entry_open`` and ``entry_version_max``, and no other register. On the
-routed top the change adds 354 cells, more than the 300 that the
-requirements allow, because the flat netlist's registers of both write
-sources give only QN, and the compares and their repair come on top (record
-"ECO stage on the base's routed database"). This is listed as open.
+of ``entry_open`` and ``entry_version_max``, and no other register. The
+macro data as the base selects it (``read_data``) and its line count test
+(``read_open``) are kept as nets of their own, so that the layout's ECO
+stage takes both from the base's routed top. On the routed top the change
+adds 295 cells (271 gates, 4 flops and 20 repair buffers) and removes 18,
+within the 300 that the requirements allow (record "ECO revision: size and
+mutants closed"). Most forwarded bits take three cells, because the
+registers of both write sources give only QN.
 
 Requests that meet the close
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1294,8 +1297,8 @@ accept 3. Its estimate before the RTL was 35,700 cells, and the top's 14,500,
    * - ``mee`` (own logic, ECO)
      - 14,000
      - 14,500
-     - 21,809
-     - 36,675
+     - 21,842
+     - 36,618
      - 28,000
    * - all levels, base
      - 126,000
@@ -1306,14 +1309,15 @@ accept 3. Its estimate before the RTL was 35,700 cells, and the top's 14,500,
    * - all levels, ECO
      - 126,000
      - 157,300
-     - 181,593
-     - 227,079
+     - 181,626
+     - 227,022
      -
 
-The figures come from the release run (record "Release 1.0 run"). The placed
-counts add taps, port buffers, the clock tree and the buffers of placement,
-hold and slew repair. The ECO's synthesized count is that of the changed RTL,
-whose layout adds 354 cells to the base's routed top and removes 20. The
+The figures come from the release run (record "Release 1.0 run of both
+revisions"). The placed counts add taps, port buffers, the clock tree and the
+buffers of placement, hold and slew repair. The ECO's synthesized count is
+that of the changed RTL, whose layout adds 295 cells to the base's routed top
+and removes 18. The
 limits set twice the planned cells, and sign-off allows synthesized cells up
 to 1.5 times that setting.
 
@@ -1396,9 +1400,10 @@ every port group, because its register's clock-to-output alone takes 100 to
 (record "Slice port budgets from flat timing"). Each budget is now the top's
 worst share over the four slices plus 30 ps, because the top's own driver is
 slower than the BUFx4 that sign-off puts on the port, rounded up to 10 ps. The
-ECO revision's compares load the request unit's tensor bits, and its top
-spends 697 ps on ``rq_tensor``, so the budget of those inputs covers both
-revisions.
+ECO revision's compares load the request unit's tensor bits, and its first
+layout spent 697 ps on ``rq_tensor``, so the budget of those inputs was set
+to cover both revisions. Its final layout puts those loads on buffers where
+the base's slack is tight, and spends 646 ps there.
 
 The slice's synthesis and layout keep the first budgets of its interface
 constraints, so that the signed-off database rebuilds unchanged. Its
@@ -1420,7 +1425,7 @@ The routed slice meets them with the slack of its own worst path unchanged.
      - 730 ps
      - 240 ps
      - top's share 649 ps at ``bq_valid`` in the base, 697 ps at ``rq_tensor``
-       in the ECO revision
+       in the first ECO layout (646 ps in the final one)
    * - ``res_ready``
      - in
      - 390 ps

@@ -175,3 +175,8 @@ integrity update of its tensor is in flight, but a false one would:
 the mutant forwards the update of a tensor that differs in bit 3 to an AW lookup that goes ahead
 in the same cycle. No run of the ECO's testbench puts those two in one cycle yet, so the mutant
 stands as open in ``signoff/pending`` with the size, and the ECO revision is not signed off.
+
+A sixth attempt (record "ECO revision: size and mutants closed") took the size to 295 cells by
+moving the compares' loads off tight register outputs, and the neighbour-tensor trials of the
+ECO testbench catch the surviving mutant. The ECO revision then gave SIGNOFF PASS (record
+"Release 1.0 run of both revisions").
