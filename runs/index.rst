@@ -190,3 +190,39 @@ it in a whole run with ``--record``, and later runs are held within 2% of it.
      - 0
      - 0
      - 5,324
+   * - `2026-12-26-mee_eco-closure.rst <2026-12-26-mee_eco-closure.rst>`_
+     - mee_eco
+     - ECO stage to GDS, own checks, sign-off of the logic groups
+     - +16.4
+     - 0
+     - +11.1 (FF)
+     - 0
+     - -
+     - -
+   * - `2026-12-26-release-1.0-both.rst <2026-12-26-release-1.0-both.rst>`_
+     - mee_slice
+     - whole sign-off and release run, SIGNOFF PASS
+     - +19.8
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 8,025
+   * - `2026-12-26-release-1.0-both.rst <2026-12-26-release-1.0-both.rst>`_
+     - mee
+     - whole sign-off and release run, SIGNOFF PASS
+     - +66.7
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 5,324
+   * - `2026-12-26-release-1.0-both.rst <2026-12-26-release-1.0-both.rst>`_
+     - mee_eco
+     - whole sign-off and release run, SIGNOFF PASS
+     - +26.7
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 5,354
