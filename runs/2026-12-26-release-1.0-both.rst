@@ -33,7 +33,7 @@ Verdicts
      - SIGNOFF PASS, 30 passed
    * - ``mee_eco``
      - SIGNOFF PASS, 30 passed
-     - had not ended when this record was written
+     - SIGNOFF PASS, 31 passed
 
 .. code-block:: text
 
@@ -42,6 +42,13 @@ Verdicts
    SIGNOFF PASS mee: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS mee_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
    SIGNOFF PASS mee: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mee_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The whole command took 4.3 hours (15,361 s). From the log as it was read during the run, the
+layouts took about 11 minutes, the slice's sign-off about 20, the top's and the ECO's sign-off
+side by side about 80 and 110, and their release runs about 70 and 110, with the project's
+checks, the hand-off views and the slice's release run beside them. Each release run's record check held its figures within the
+bounds of the sign-off run's figures in ``runs/signoff.csv``.
 
 Figures
 -------

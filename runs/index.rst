@@ -219,7 +219,7 @@ it in a whole run with ``--record``, and later runs are held within 2% of it.
      - 5,324
    * - `2026-12-26-release-1.0-both.rst <2026-12-26-release-1.0-both.rst>`_
      - mee_eco
-     - whole sign-off, SIGNOFF PASS; release run not ended at landing
+     - whole sign-off and release run, SIGNOFF PASS
      - +26.7
      - 0
      - +12.7
