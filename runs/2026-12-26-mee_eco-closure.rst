@@ -138,3 +138,10 @@ every run but the one without the fence still passes (``make eco-bench-on-base``
 A sign-off mutant run with the earlier bench on the changed RTL drew the same thirty mutants
 and twenty control mutants as the earlier ECO sign-off, so the draw did not move with
 ``read_open``.
+
+The ECO revision's routed top after these changes, every cell coloured by its unit
+(``scripts/unit_picture.py``), from the release build (record "Release 1.0 run of both
+revisions"), whose ECO layout equals this one (the same ``6_final.def``):
+
+.. image:: 2026-12-26-release-both-mee_eco-units.png
+   :width: 700
