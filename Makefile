@@ -191,12 +191,11 @@ $(BUILD)/mee_eco/6_final.def $(BUILD)/mee_eco/6_final.v $(BUILD)/mee_eco/6_final
 eco-layout: $(BUILD)/mee_eco/6_final.gds
 
 # Floorplan and scan checks of the routed ECO: its chains, with the new registers in them, are
-# traced on the layout and shifted in simulation of its netlist. The ECO region is the base's
-# partial blockage, which the ECO stage took off.
+# traced on the layout and shifted in simulation of its netlist. The ECO region is where the
+# bypass bank's region part stands.
 check-floorplan-mee_eco: $(BUILD)/mee_eco/6_final.def $(BUILD)/mee/6_final.def
 	$(call stage_env,mee_eco) DEF_FILE=$(BUILD)/mee_eco/6_final.def \
-	  ECO_REGION="$$(awk '/PLACEMENT \+ PARTIAL/ {print $$8 / 1000, $$9 / 1000, $$12 / 1000, $$13 / 1000}' \
-	  $(BUILD)/mee/6_final.def)" $(PNR) -no_splash -exit \
+	  ECO_REVISION=1 SPARES_IN_USE=1 $(PNR) -no_splash -exit \
 	  scripts/check_floorplan.tcl > $(BUILD)/mee_eco/reports/check_floorplan_6_final.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|[0-9]+ passed)' $(BUILD)/mee_eco/reports/check_floorplan_6_final.log; \
 	  test $$status -eq 0

@@ -88,8 +88,11 @@ proc read_physical {} {
 
 # Platform cells kept out of synthesis stay out of repairs too. SDFH and ICG
 # cells come in by the scan swap and the RTL only, and DFFHQx4 has no scan twin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
 proc apply_dont_use {} {
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+  global dont_use_cells
+  set_dont_use $dont_use_cells
 }
 
 # The platform gives M8 and M9 no resistance, which the top's grid needs
@@ -336,4 +339,303 @@ proc common_step {first second} {
 # Step on which a slice's signal pins, on M3 and M5, meet the top's tracks
 proc slice_grid {} {
   return [common_step [layer_pitch M3] [layer_pitch M5]]
+}
+
+# SPARE CELLS
+# One cluster of general spares, RVT and only masters that the dont-use list allows, with the
+# scan flop that the scan stage would swap in
+set spare_cluster {
+  INVx2_ASAP7_75t_R INVx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R NAND2x1_ASAP7_75t_R
+  NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R
+  AO22x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+}
+set spare_tie_master TIELOx1_ASAP7_75t_R
+
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
+# Free room for fixed cells: the row pieces, and in each the spans that fixed cells take, in
+# database units
+proc spare_room_init {} {
+  global spare_rows spare_taken
+  set block [ord::get_db_block]
+  set spare_rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend spare_rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] \
+      [[$row getSite] getWidth] [$box yMax]]
+  }
+  set spare_rows [lsort -integer -index 0 $spare_rows]
+  set spare_taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isCore] && [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+      set box [$inst getBBox]
+      spare_room_take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+}
+
+proc spare_room_take {x0 y0 x1 y1} {
+  global spare_rows spare_taken
+  foreach row $spare_rows {
+    lassign $row row_y row_x0 row_x1 orient site row_y1
+    if {$row_y < $y1 && $row_y1 > $y0 && $row_x0 < $x1 && $row_x1 > $x0} {
+      dict lappend spare_taken "$row_y $row_x0" [list $x0 $x1]
+    }
+  }
+}
+
+# Nearest free place of a width to a point, optionally inside a box: x, y and orientation
+proc spare_find {x y width {bounds {}}} {
+  global spare_rows spare_taken
+  set best {}
+  set best_distance ""
+  foreach row $spare_rows {
+    lassign $row row_y row_x0 row_x1 orient site row_y1
+    set row_middle [expr {($row_y + $row_y1) / 2}]
+    set dy [expr {abs($row_middle - $y)}]
+    if {$best_distance ne "" && $dy >= $best_distance} {
+      continue
+    }
+    set low $row_x0
+    set high $row_x1
+    if {[llength $bounds] == 4} {
+      lassign $bounds bx0 by0 bx1 by1
+      if {$row_y < $by0 || $row_y1 > $by1} {
+        continue
+      }
+      set low [expr {max($low, $bx0)}]
+      set high [expr {min($high, $bx1)}]
+    }
+    set spans {}
+    if {[dict exists $spare_taken "$row_y $row_x0"]} {
+      set spans [lsort -integer -index 0 [dict get $spare_taken "$row_y $row_x0"]]
+    }
+    set gap_start $low
+    foreach span [concat $spans [list [list $high $high]]] {
+      lassign $span span_x0 span_x1
+      set gap_end [expr {min($span_x0, $high)}]
+      # Site-aligned start nearest the point, inside the gap
+      set first [expr {$row_x0 + int(ceil(($gap_start - $row_x0) / double($site))) * $site}]
+      set last [expr {$row_x0 + int(floor(($gap_end - $width - $row_x0) / double($site))) * $site}]
+      if {$last >= $first} {
+        set want [expr {$x - $width / 2}]
+        set start [expr {$row_x0 + int(round(($want - $row_x0) / double($site))) * $site}]
+        set start [expr {min(max($start, $first), $last)}]
+        set distance [expr {abs($start + $width / 2 - $x) + $dy}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best [list $start $row_y $orient]
+          set best_distance $distance
+        }
+      }
+      set gap_start [expr {max($gap_start, $span_x1)}]
+    }
+  }
+  return $best
+}
+
+# A fixed spare of a master at the free place nearest a point, in database units
+proc spare_create {name master_name x y {bounds {}}} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name"
+  }
+  set place [spare_find $x $y [$master getWidth] $bounds]
+  if {$place eq ""} {
+    error "no room for $name ($master_name) near [um $x] [um $y]"
+  }
+  lassign $place px py orient
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  $inst setOrient $orient
+  $inst setLocation $px $py
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+  spare_room_take $px $py [expr {$px + [$master getWidth]}] [expr {$py + [$master getHeight]}]
+  return $inst
+}
+
+# Every data input of a spare on a tie cell's net; clock, scan enable and scan input are left
+# to the clock and the chains
+proc spare_tie_inputs {inst net} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+      continue
+    }
+    if {[$mterm getName] in {CLK SE SI}} {
+      continue
+    }
+    $iterm connect $net
+  }
+}
+
+# Spares at one site, each near its own point: ITEMS holds a master and a point in database
+# units for each, and a tie cell stands at the middle of every FANOUT cells in turn. Each
+# flop's clock goes on CLOCK_NET.
+proc spare_place {site items fanout clock_net {bounds {}}} {
+  global spare_tie_master spare_serial
+  set block [ord::get_db_block]
+  if {![info exists spare_serial($site)]} {
+    set spare_serial($site) 0
+  }
+  set cells {}
+  for {set first 0} {$first < [llength $items]} {incr first $fanout} {
+    set chunk [lrange $items $first [expr {$first + $fanout - 1}]]
+    set x 0
+    set y 0
+    foreach item $chunk {
+      incr x [lindex $item 1]
+      incr y [lindex $item 2]
+    }
+    set tie_name "spare_${site}_tie"
+    if {[llength $items] > $fanout || [$block findInst $tie_name] ne "NULL"} {
+      set tie_name "spare_${site}_tie[expr {$first / $fanout}]"
+    }
+    set tie [spare_create $tie_name $spare_tie_master [expr {$x / [llength $chunk]}] \
+      [expr {$y / [llength $chunk]}] $bounds]
+    set net [odb::dbNet_create $block "${tie_name}_low"]
+    $tie setDoNotTouch 0
+    [$tie findITerm L] connect $net
+    $tie setDoNotTouch 1
+    foreach item $chunk {
+      lassign $item master_name item_x item_y
+      set inst [spare_create "spare_${site}_[incr spare_serial($site)]" $master_name $item_x $item_y $bounds]
+      $inst setDoNotTouch 0
+      spare_tie_inputs $inst $net
+      if {[$inst findITerm CLK] ne "NULL"} {
+        [$inst findITerm CLK] connect $clock_net
+      }
+      # Flops stay open to the tree and the chains
+      if {![string match SDFH* $master_name]} {
+        $inst setDoNotTouch 1
+      }
+      lappend cells $inst
+    }
+    $net setDoNotTouch 1
+  }
+  return $cells
+}
+
+proc spare_group {site masters x y fanout clock_net {bounds {}}} {
+  set items {}
+  foreach master $masters {
+    lappend items [list $master $x $y]
+  }
+  return [spare_place $site $items $fanout $clock_net $bounds]
+}
+
+# NAMES
+# Names from the netlist carry no escapes, the database's escape their brackets
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "no instance $name in the database"
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "no net $name in the database"
+  }
+  return $net
+}
+
+# THE CHANGE'S COMPARES
+# Gates of the change that feed its new registers, found back from the registers' data inputs
+proc compare_cells {cells flops} {
+  set producer [dict create]
+  foreach cell $cells {
+    dict set producer [lindex $cell 3] $cell
+  }
+  set found [dict create]
+  set pending {}
+  foreach flop $flops {
+    foreach {pin reference} [lindex $flop 4] {
+      lappend pending $reference
+    }
+  }
+  while {[llength $pending] > 0} {
+    set reference [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {![dict exists $producer $reference]} {
+      continue
+    }
+    set cell [dict get $producer $reference]
+    if {[dict exists $found [lindex $cell 0]]} {
+      continue
+    }
+    dict set found [lindex $cell 0] 1
+    foreach {pin input} [lindex $cell 4] {
+      lappend pending $input
+    }
+  }
+  return $found
+}
+
+# SCAN CHAINS
+# Puts a flop into the chain right behind a register of it, in the chains' report lines, and
+# returns the net that the flop's scan input took over
+proc chain_insert {chains_name inst peer} {
+  upvar $chains_name chains
+  set block [ord::get_db_block]
+  set peer_name [$peer getName]
+  set updated {}
+  set link ""
+  foreach line $chains {
+    # Split on blanks: the names keep their escaped brackets, which list commands would strip
+    set words [split $line " "]
+    set order [lrange $words 4 end]
+    set position [lsearch -exact $order $peer_name]
+    if {$position < 0} {
+      lappend updated $line
+      continue
+    }
+    set index [lindex $words 1]
+    if {$position == [llength $order] - 1} {
+      set successor [[$block findInst "scan_out_buffer_$index"] findITerm A]
+    } else {
+      set successor [[find_inst [lindex $order [expr {$position + 1}]]] findITerm SI]
+    }
+    set link [$successor getNet]
+    set output [[$inst findITerm QN] getNet]
+    if {$output eq "NULL"} {
+      set output [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$inst findITerm QN] connect $output
+    }
+    $successor disconnect
+    [$inst findITerm SI] connect $link
+    $successor connect $output
+    set order [linsert $order [expr {$position + 1}] [$inst getName]]
+    lappend updated [join [concat [lrange $words 0 2] [llength $order] $order] " "]
+  }
+  if {$link eq ""} {
+    error "$peer_name is on no scan chain"
+  }
+  set chains $updated
+  return $link
+}
+
+proc read_chains {path} {
+  set chains {}
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    lappend chains $line
+  }
+  close $file
+  return $chains
+}
+
+proc write_chains {path chains} {
+  set file [open $path w]
+  puts $file [join $chains \n]
+  close $file
 }

@@ -59,30 +59,6 @@ set base_setup [worst_slack -max]
 set base_hold [worst_slack -min]
 puts [format "eco: base setup %.1f ps, hold %.1f ps" $base_setup $base_hold]
 
-# NAMES
-# Names from the netlist carry no escapes, the database's escape their brackets
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$inst eq "NULL"} {
-    error "no instance $name in the base database"
-  }
-  return $inst
-}
-
-proc find_net {name} {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL"} {
-    set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$net eq "NULL"} {
-    error "no net $name in the base database"
-  }
-  return $net
-}
-
 # The net of a buffer tree that comes nearest the ECO region. Every net of the tree carries the
 # same value, and a tap there keeps a new load off the long wires of a distant driver.
 proc nearest_tap {net} {
@@ -304,33 +280,7 @@ proc touch {net} {
 # The compares that feed the new registers stay beside the registers that they compare, so that
 # only the registered matches cross the north strip. The rest starts in the middle of the ECO
 # region, and legalization spreads it there.
-set producer [dict create]
-foreach cell $eco_cells {
-  dict set producer [lindex $cell 3] [lindex $cell 0]
-}
-set near_source [dict create]
-set pending {}
-foreach flop $eco_flops {
-  foreach {pin reference} [lindex $flop 4] {
-    lappend pending $reference
-  }
-}
-while {[llength $pending] > 0} {
-  set reference [lindex $pending end]
-  set pending [lrange $pending 0 end-1]
-  if {![dict exists $producer $reference] || [dict exists $near_source [dict get $producer $reference]]} {
-    continue
-  }
-  set name [dict get $producer $reference]
-  dict set near_source $name 1
-  foreach cell $eco_cells {
-    if {[lindex $cell 0] eq $name} {
-      foreach {pin input} [lindex $cell 4] {
-        lappend pending $input
-      }
-    }
-  }
-}
+set near_source [compare_cells $eco_cells $eco_flops]
 
 foreach cell $eco_cells {
   lassign $cell name master_name output_pin output connections source
@@ -391,12 +341,7 @@ puts "eco: [dict size $near_source] compare gates placed beside their inputs"
 # because the lookup's tensor arrives late in its cycle and the registered match has the whole
 # next cycle to reach the data selects. It joins the clock leaf of the nearest register that
 # synthesis clocks alike, and the scan chain right behind that register.
-set chains {}
-set chain_file [open $::env(BASE_CHAINS)]
-while {[gets $chain_file line] >= 0} {
-  lappend chains $line
-}
-close $chain_file
+set chains [read_chains $::env(BASE_CHAINS)]
 
 set new_registers {}
 foreach flop $eco_flops {
@@ -443,47 +388,15 @@ foreach flop $eco_flops {
   [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
 
   # Chain order: the peer, the new flop, then the peer's old successor
-  set peer_name [$nearest getName]
-  set found 0
-  set updated {}
-  foreach line $chains {
-    # Split on blanks: the names keep their escaped brackets, which list commands would strip
-    set words [split $line " "]
-    set order [lrange $words 4 end]
-    set position [lsearch -exact $order $peer_name]
-    if {$position < 0} {
-      lappend updated $line
-      continue
-    }
-    set found 1
-    set index [lindex $words 1]
-    if {$position == [llength $order] - 1} {
-      set successor [[$block findInst "scan_out_buffer_$index"] findITerm A]
-    } else {
-      set successor [[find_inst [lindex $order [expr {$position + 1}]]] findITerm SI]
-    }
-    set link [$successor getNet]
-    touch $link
-    $successor disconnect
-    [$inst findITerm SI] connect $link
-    $successor connect [[$inst findITerm QN] getNet]
-    set order [linsert $order [expr {$position + 1}] [$inst getName]]
-    lappend updated [join [concat [lrange $words 0 2] [llength $order] $order] " "]
-    puts "eco: $name on chain $index behind $peer_name, clock net [[[$inst findITerm CLK] getNet] getName]"
-  }
-  if {!$found} {
-    error "$peer_name is on no scan chain"
-  }
-  set chains $updated
+  touch [chain_insert chains $inst $nearest]
+  puts "eco: $name on the chain behind [$nearest getName], clock net [[[$inst findITerm CLK] getNet] getName]"
 }
 
 set register_file [open $reports/eco_registers.txt w]
 puts $register_file [join $new_registers \n]
 close $register_file
 
-set chain_file [open $reports/scan_chains.txt w]
-puts $chain_file [join $chains \n]
-close $chain_file
+write_chains $reports/scan_chains.txt $chains
 
 # CHANGED INPUTS
 foreach rewire $eco_rewires {

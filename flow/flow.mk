@@ -16,6 +16,8 @@ SLICE_VIEWS := $(BUILD)/mee_slice/mee_slice.lef $(BUILD)/mee_slice/mee_slice_ss.
 	$(BUILD)/mee_slice/mee_slice_tt.lib $(BUILD)/mee_slice/mee_slice_ff.lib
 FLOORPLAN_INPUTS_mee_slice :=
 FLOORPLAN_INPUTS_mee := $(SLICE_VIEWS)
+PLACE_INPUTS_mee_slice :=
+PLACE_INPUTS_mee := $(BUILD)/mee/bank_plan.tcl
 
 define layout_rules
 $(BUILD)/$(1)/2_1_floorplan.odb: $(BUILD)/$(1)/synth/$(1).v constraints/$(1)_layout.sdc \
@@ -34,10 +36,13 @@ $(BUILD)/$(1)/2_4_pdn.odb: $(BUILD)/$(1)/2_3_pins.odb flow/pdn.tcl
 $(BUILD)/$(1)/2_5_scan.odb: $(BUILD)/$(1)/2_4_pdn.odb flow/scan.tcl
 	$$(call run_stage,$(1),scan)
 
-$(BUILD)/$(1)/3_1_stitch.odb: $(BUILD)/$(1)/2_5_scan.odb flow/stitch.tcl
+$(BUILD)/$(1)/2_6_spares.odb: $(BUILD)/$(1)/2_5_scan.odb flow/spares.tcl
+	$$(call run_stage,$(1),spares)
+
+$(BUILD)/$(1)/3_1_stitch.odb: $(BUILD)/$(1)/2_6_spares.odb flow/stitch.tcl
 	$$(call run_stage,$(1),stitch)
 
-$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_1_stitch.odb flow/place.tcl
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_1_stitch.odb flow/place.tcl $(PLACE_INPUTS_$(1))
 	$$(call run_stage,$(1),place)
 
 $(BUILD)/$(1)/3_place.def: $(BUILD)/$(1)/3_place.odb
@@ -76,6 +81,22 @@ $(BUILD)/$(1)/2_5_scan.def: $(BUILD)/$(1)/2_5_scan.odb
 
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
+
+# BYPASS BANK PLAN
+# The change's cones against the top's netlist as it enters placement, which tell the placement
+# stage where the bank's compare part must stand
+$(BUILD)/mee/bank_plan.tcl: $(BUILD)/mee_eco/synth/mee.v $(BUILD)/mee/synth/mee.v $(BUILD)/mee/2_6_spares.def \
+		scripts/eco_cones.py $(BUILD)/mee_slice/mee_slice.lef
+	awk '/^NETS/ {inside = 1; next} /^END NETS/ {inside = 0} inside && /^ +- / {print $$2}' \
+	  $(BUILD)/mee/2_6_spares.def | tr -d '\\' > $(BUILD)/mee/bank_nets.txt
+	python3 scripts/eco_cones.py --base $(BUILD)/mee/synth/mee.v --changed $(BUILD)/mee_eco/synth/mee.v \
+	  --lef $(CELL_LEFS) $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram_256x128.lef \
+	  $(BUILD)/mee_slice/mee_slice.lef --liberty $(CELL_LIBS) --layout-nets $(BUILD)/mee/bank_nets.txt \
+	  --out $@ > $(BUILD)/mee/reports/bank_plan.log || { tail -n 5 $(BUILD)/mee/reports/bank_plan.log; exit 1; }
+	head -n 1 $(BUILD)/mee/reports/bank_plan.log
+
+$(BUILD)/mee/2_6_spares.def: $(BUILD)/mee/2_6_spares.odb
+	@test -f $@
 
 # SLICE VIEWS FOR THE TOP
 # One session a corner, so that each view holds its own corner's delays

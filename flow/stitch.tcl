@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 2_5_scan ""
+load_stage 2_6_spares ""
 set block [ord::get_db_block]
 
 # FIRST PLACEMENT
@@ -111,6 +111,11 @@ foreach {clock chain_indices} $chain_sets {
     foreach inst $order {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
+      # A spare flop's output drives only the chain
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+        [$inst findITerm QN] connect $previous
+      }
     }
 
     # scan_out was tied low in the RTL. The port gets a net of its own, a

@@ -28,10 +28,13 @@ proc near {first second tolerance} {
 set limits_file [file join [file dirname [info script]] .. signoff $level.limits.toml]
 set top_layer ""
 set source [open $limits_file r]
-foreach line [split [read $source] "\n"] {
+set limits_text [read $source]
+close $source
+foreach line [split $limits_text "\n"] {
   regexp {^\s*top_layer\s*=\s*"(M[0-9])"} $line -> top_layer
 }
-close $source
+set slice_die_area_max ""
+regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} $limits_text -> slice_die_area_max
 set slice_utilization 56.0
 set slice_utilization_tolerance 0.5
 set placed_utilization_max 66.0
@@ -49,9 +52,11 @@ set die_ly [um [$die yMin]]
 set die_ux [um [$die xMax]]
 set die_uy [um [$die yMax]]
 
+# Spares are placed before the other cells, so they leave a DEF "before placement"
 set placed 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isCore] && [[$inst getMaster] getType] ne "CORE_WELLTAP" && [$inst isPlaced]} {
+  if {[[$inst getMaster] isCore] && [[$inst getMaster] getType] ne "CORE_WELLTAP" && [$inst isPlaced]
+      && ![is_spare $inst]} {
     incr placed
   }
 }
@@ -79,7 +84,16 @@ foreach inst [$block getInsts] {
     set fill_area [expr {$fill_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
-set utilization [expr {100 * ([dict get $areas cells] - $fill_area + [dict get $areas taps] + [dict get $areas macros]) / [core_area]}]
+# Spares count toward neither the starting nor the placed utilization, which is also given with them
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[is_spare $inst]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set utilization [expr {100 * ([dict get $areas cells] - $fill_area - $spare_area + [dict get $areas taps] + [dict get $areas macros]) / [core_area]}]
+set spare_utilization [expr {100 * $spare_area / [core_area]}]
 if {$level eq "mee_slice"} {
   check outline:aspect [near $aspect 1.0 $slice_aspect_tolerance] \
     [format "core %.2f x %.2f um, width over height %.3f" $core_width $core_height $aspect]
@@ -89,6 +103,10 @@ if {$level eq "mee_slice"} {
     check outline:utilization [near $utilization $slice_utilization $slice_utilization_tolerance] \
       [format "starting utilization %.2f%% with the scan netlist" $utilization]
   }
+  set die_area [expr {($die_ux - $die_lx) * ($die_uy - $die_ly)}]
+  check outline:die_area [expr {$slice_die_area_max ne "" && $die_area <= $slice_die_area_max}] \
+    [format "die %.2f x %.2f um, %.0f um2 of at most %s" [expr {$die_ux - $die_lx}] \
+      [expr {$die_uy - $die_ly}] $die_area $slice_die_area_max]
 } else {
   lassign $top_aspect_range aspect_min aspect_max
   check outline:aspect [expr {$aspect >= $aspect_min && $aspect <= $aspect_max}] \
@@ -96,9 +114,9 @@ if {$level eq "mee_slice"} {
       $core_width $core_height $aspect]
 }
 if {$is_placed} {
-  check outline:placed_utilization [expr {$utilization <= $placed_utilization_max}] \
-    [format "%.2f%% after placement repair, without fill, room for the clock tree up to %.0f%%" \
-      $utilization $placed_utilization_max]
+  check outline:placed_utilization [expr {$utilization + $spare_utilization <= $placed_utilization_max}] \
+    [format "%.2f%% after placement repair, %.2f%% with spares, without fill, room for the clock tree up to %.0f%%" \
+      $utilization [expr {$utilization + $spare_utilization}] $placed_utilization_max]
 }
 
 # MACROS
@@ -187,39 +205,65 @@ if {$level eq "mee_slice"} {
   }
   check macro:mac_table_east_edge [near $mac_east $core_ux 0.05] [format "east edge at %.3f" $mac_east]
 
-  # ECO room beside the tensor table's read data. The ECO stage takes the blockage off and puts
-  # its gates there, so on the ECO's layout the gates are counted in the room instead.
-  if {[info exists ::env(ECO_REGION)]} {
-    lassign $::env(ECO_REGION) ex0 ey0 ex1 ey1
-    set inside 0
-    set eco_gates 0
-    foreach inst [$block getInsts] {
-      if {![string match eco_cell_* [$inst getName]]} {
-        continue
-      }
-      incr eco_gates
+  # ECO room beside the tensor table's read data. The bypass bank's region part takes the room
+  # that the floorplan kept there; in the ECO revision the change's gates, new or mapped onto
+  # spares, are counted in it.
+  set region_box ""
+  foreach inst [$block getInsts] {
+    if {[string match spare_bypass_region_* [$inst getName]]} {
       lassign [box_of $inst] x0 y0 x1 y1
-      if {$x0 >= $ex0 - 1 && $x1 <= $ex1 + 1 && $y0 >= $ey0 - 1 && $y1 <= $ey1 + 1} {
-        incr inside
+      if {$region_box eq ""} {
+        set region_box [list $x0 $y0 $x1 $y1]
+      } else {
+        lassign $region_box rx0 ry0 rx1 ry1
+        set region_box [list [expr {min($rx0, $x0)}] [expr {min($ry0, $y0)}] [expr {max($rx1, $x1)}] [expr {max($ry1, $y1)}]]
       }
     }
-    check macro:eco_region_used [expr {$eco_gates > 0 && 2 * $inside >= $eco_gates}] \
-      "$inside of $eco_gates ECO gates in the region kept for them"
   }
-  set eco_found 0
+  # Before the spares stage the room is still the floorplan's partial blockage
+  set kept_density ""
   foreach blockage [$block getBlockages] {
-    set density [$blockage getMaxDensity]
-    if {$density > 0} {
-      lassign [box_of $blockage] x0 y0 x1 y1
-      set room [expr {($x1 - $x0) * ($y1 - $y0) * (1 - $density / 100.0)}]
-      check macro:eco_region [expr {$density <= 100 * $eco_density && $x0 < $core_lx + 40}] \
-        [format "%.0f%% at most over %.1f x %.1f um at x %.1f, %.0f um2 free" \
-          $density [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $room]
-      set eco_found 1
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+      set region_box [box_of $blockage]
+      set kept_density [$blockage getMaxDensity]
     }
   }
-  if {![info exists ::env(ECO_REGION)]} {
-    check macro:eco_region_present $eco_found "partial placement blockage beside the tensor table"
+  if {$region_box eq ""} {
+    check macro:eco_region 0 "no bypass bank region part and no partial blockage"
+  } elseif {$kept_density ne ""} {
+    lassign $region_box ex0 ey0 ex1 ey1
+    check macro:eco_region [expr {$kept_density <= 100 * $eco_density && $ex0 < $core_lx + 40}] \
+      [format "partial blockage of %.0f%% over %.1f x %.1f um at x %.1f" $kept_density \
+        [expr {$ex1 - $ex0}] [expr {$ey1 - $ey0}] $ex0]
+  } else {
+    lassign $region_box ex0 ey0 ex1 ey1
+    check macro:eco_region [expr {$ex0 < $core_lx + 40}] \
+      [format "bank region part over %.1f x %.1f um at x %.1f" [expr {$ex1 - $ex0}] [expr {$ey1 - $ey0}] $ex0]
+    if {[info exists ::env(ECO_REVISION)]} {
+      set inside 0
+      set eco_gates 0
+      foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set mapped 0
+        if {[string match spare_bypass_region_* $name] && ![string match *_tie* $name]} {
+          foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+              set mapped 1
+            }
+          }
+        }
+        if {![string match eco_cell_* $name] && !$mapped} {
+          continue
+        }
+        incr eco_gates
+        lassign [box_of $inst] x0 y0 x1 y1
+        if {$x0 >= $ex0 - 1 && $x1 <= $ex1 + 1 && $y0 >= $ey0 - 1 && $y1 <= $ey1 + 1} {
+          incr inside
+        }
+      }
+      check macro:eco_region_used [expr {$eco_gates > 0 && 2 * $inside >= $eco_gates}] \
+        "$inside of $eco_gates gates of the change in the region kept for them"
+    }
   }
 }
 
@@ -548,6 +592,250 @@ if {$is_placed} {
   }
   check scan:enable [expr {[llength $enable_loads] == $scan_flops && $inverted == 0}] \
     "scan_en reaches [llength $enable_loads] of $scan_flops SE pins, $inverted inverted"
+}
+
+# SPARES
+# Counted and traced on placed DEFs; the leaves of the spare flops on routed ones, where fill
+# shows that a tree and wires exist. In the ECO revision a spare that drives a load is in use.
+if {$is_placed} {
+  set routed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      set routed 1
+      break
+    }
+  }
+  set in_use_allowed [info exists ::env(SPARES_IN_USE)]
+
+  proc site_of {name} {
+    regsub {^spare_} $name {} rest
+    regsub {_(tie[0-9]*|[0-9]+)$} $rest {} site
+    return $site
+  }
+  proc load_count {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    return [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+  }
+
+  set sites [dict create]
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {[is_spare $inst]} {
+      lappend spares $inst
+      dict lappend sites [site_of [$inst getName]] [[$inst getMaster] getName]
+    }
+  }
+
+  # General clusters: the mix, the count and the distance from every cell
+  set expected_mix [lsort [concat $spare_cluster [list $spare_tie_master]]]
+  set general_sites {}
+  set wrong_mix {}
+  set general_cells 0
+  dict for {site masters} $sites {
+    if {[string match bypass_* $site]} {
+      continue
+    }
+    lappend general_sites $site
+    incr general_cells [llength $masters]
+    if {[lsort $masters] ne $expected_mix} {
+      lappend wrong_mix $site
+    }
+  }
+  set cluster_cells [llength $expected_mix]
+  set clusters_wanted [expr {int(ceil($spare_share * $placed_cells_estimate / $cluster_cells))}]
+  check spares:clusters [expr {[llength $general_sites] >= $clusters_wanted && [llength $wrong_mix] == 0}] \
+    "[llength $general_sites] clusters of $cluster_cells cells, $clusters_wanted wanted, [llength $wrong_mix] with another mix [lindex $wrong_mix 0]"
+
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isCore] && [$master getType] ni {CORE_WELLTAP CORE_SPACER} && ![is_spare $inst]} {
+      incr cells
+    }
+  }
+  set share [expr {$cells > 0 ? 100.0 * $general_cells / $cells : 0}]
+  check spares:share [expr {$share >= 0.8 && $share <= 2.0}] \
+    [format "%d general spares, %.2f%% of %d placed cells, %d spares in all" $general_cells $share $cells [llength $spares]]
+
+  set centers [dict create]
+  foreach inst $spares {
+    set site [site_of [$inst getName]]
+    if {[lsearch -exact $general_sites $site] >= 0} {
+      lassign [box_of $inst] x0 y0 x1 y1
+      dict lappend centers $site [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    }
+  }
+  set cluster_points {}
+  dict for {site points} $centers {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    lappend cluster_points [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  }
+  set farthest 0.0
+  set farthest_cell ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [is_spare $inst]} {
+      continue
+    }
+    lassign [box_of $inst] x0 y0 x1 y1
+    set cx [expr {($x0 + $x1) / 2}]
+    set cy [expr {($y0 + $y1) / 2}]
+    set nearest 1e9
+    foreach point $cluster_points {
+      set distance [expr {hypot([lindex $point 0] - $cx, [lindex $point 1] - $cy)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_cell [$inst getName]
+    }
+  }
+  check spares:distance [expr {[llength $cluster_points] > 0 && $farthest <= $spare_distance}] \
+    [format "every cell within %.1f um of a cluster, at most %.0f (%s)" $farthest $spare_distance $farthest_cell]
+
+  # Masters: the dont-use list, but for the scan flops that the scan stage would swap in too,
+  # and RVT in the general clusters
+  set barred {}
+  foreach inst $spares {
+    set name [[$inst getMaster] getName]
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $name] && ![string match SDFH* $name]} {
+        lappend barred "[$inst getName] ($name)"
+      }
+    }
+    if {[lsearch -exact $general_sites [site_of [$inst getName]]] >= 0 && ![string match *_R $name]} {
+      lappend barred "[$inst getName] ($name, not RVT)"
+    }
+  }
+  check spares:masters [expr {[llength $barred] == 0}] "[llength $barred] spares of barred masters [lindex $barred 0]"
+
+  # Inputs on their own site's tie cell, outputs open, no input on no net
+  set floating {}
+  set untied {}
+  set in_use {}
+  set flops {}
+  foreach inst $spares {
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      continue
+    }
+    set site [site_of [$inst getName]]
+    set is_flop [string match SDFH* $master]
+    if {$is_flop} {
+      lappend flops $inst
+    }
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && !$is_flop && [load_count $iterm] > 0} {
+        set used 1
+      }
+    }
+    if {$is_flop && [[$inst findITerm D] getNet] ne "NULL"} {
+      set driver ""
+      foreach other [[[$inst findITerm D] getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [[$other getInst] getName]
+        }
+      }
+      if {![string match "spare_${site}_tie*" $driver]} {
+        set used 1
+      }
+    }
+    if {$used} {
+      lappend in_use [$inst getName]
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        lappend floating "[$inst getName]/[$mterm getName]"
+        continue
+      }
+      if {[$mterm getName] in {CLK SE SI} || $used} {
+        continue
+      }
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || ![string match TIELO* [[$driver getMaster] getName]]
+          || ![string match "spare_${site}_tie*" [$driver getName]]} {
+        lappend untied "[$inst getName]/[$mterm getName]"
+      }
+    }
+  }
+  check spares:no_floating_input [expr {[llength $floating] == 0}] \
+    "[llength $floating] spare inputs on no net [lindex $floating 0]"
+  check spares:tied [expr {[llength $untied] == 0}] \
+    "[llength $untied] inputs of unused spares off their cluster's tie cell [lindex $untied 0]"
+  check spares:unused [expr {$in_use_allowed || [llength $in_use] == 0}] \
+    "[llength $in_use] spares drive a load or take data[expr {$in_use_allowed ? ", in use by the change" : ""}] [lindex $in_use 0]"
+
+  # Spare flops: on the clock, on a chain, and on a leaf of the tree once it is built
+  set off_clock {}
+  set off_chain {}
+  set off_leaf {}
+  foreach inst $flops {
+    if {[clock_source [$inst findITerm CLK]] ne "core_clk"} {
+      lappend off_clock [$inst getName]
+    }
+    if {![dict exists $on_chain [$inst getName]]} {
+      lappend off_chain [$inst getName]
+    }
+    set driver ""
+    foreach other [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [[$other getInst] getMaster]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [$driver getName]]} {
+      lappend off_leaf [$inst getName]
+    }
+  }
+  check spares:flops_on_clock [expr {[llength $flops] > 0 && [llength $off_clock] == 0}] \
+    "[llength $flops] spare flops, [llength $off_clock] not clocked by core_clk [lindex $off_clock 0]"
+  check spares:flops_on_chains [expr {[llength $flops] > 0 && [llength $off_chain] == 0}] \
+    "[llength $off_chain] of [llength $flops] spare flops off the chains [lindex $off_chain 0]"
+  if {$routed} {
+    check spares:flops_on_leaves [expr {[llength $off_leaf] == 0}] \
+      "[llength $off_leaf] of [llength $flops] spare flops not on a leaf of the tree [lindex $off_leaf 0]"
+  }
+
+  # The bypass bank at the top: each part holds its masters
+  if {$level eq "mee"} {
+    set short {}
+    foreach {part table} [list region $bank_region compare $bank_compare tap $bank_tap wire $bank_wire flop $bank_flops] {
+      set held [dict create]
+      if {[dict exists $sites bypass_$part]} {
+        foreach master [dict get $sites bypass_$part] {
+          dict incr held $master
+        }
+      }
+      foreach {master count} $table {
+        set have [expr {[dict exists $held $master] ? [dict get $held $master] : 0}]
+        if {$have < $count} {
+          lappend short "$part $master $have of $count"
+        }
+      }
+    }
+    check spares:bank [expr {[llength $short] == 0}] \
+      "[llength $short] masters short in the bypass bank [lindex $short 0]"
+  }
 }
 
 puts "$passed passed, $failed failed"

@@ -22,6 +22,8 @@ DESIGNS = {
             ("Key load, expand, install", "#e377c2", ("u_key_load.", "u_key_expand.", "u_key_install.")),
             ("Tensor table, poison query", "#17becf", ("u_tensor_table.", "u_poison_query.")),
             ("Clock tree, resets", "#8c564b", ("clkbuf_", "u_core_reset.", "u_key_reset.", "slice_reset_n$")),
+            ("Spare cells", "#000000", ("spare_",)),
+            ("Spare cells in use", "#ff00ff", ()),
         ],
         "pins": [
             ("NoC port (noc_*)", "#0044cc", ("noc_",)),
@@ -50,6 +52,8 @@ DESIGNS = {
             ("Mask store", "#8c564b", ("u_mask_store.",)),
             ("Tag status, results", "#393b79", ("u_tag_status.", "u_result.")),
             ("Clock tree, reset", "#555555", ("clkbuf_", "rst_n$")),
+            ("Spare cells", "#000000", ("spare_",)),
+            ("Spare cells in use", "#ff00ff", ()),
         ],
         "pins": [
             ("Dispatch (rq_*)", "#0044cc", ("rq_",)),
@@ -250,7 +254,9 @@ def label_cells(design, config, classes):
     for net in design["nets"]:
         if net["clock"]:
             continue
-        members = sorted({inst for inst, pin in net["pins"] if inst in cells and pin not in SCAN_PINS})
+        # Spares take no part in the vote, so no cell is coloured as a spare by its nets
+        members = sorted({inst for inst, pin in net["pins"]
+                          if inst in cells and pin not in SCAN_PINS and not unescape(inst).startswith("spare_")})
         if len(members) < 2:
             continue
         for member in members:
@@ -284,6 +290,28 @@ def label_cells(design, config, classes):
     other = len(rules)
     for name in cells:
         labels.setdefault(name, other)
+
+    # A spare is in use when it shares a net with a cell that is not a spare, on a pin other
+    # than the clock, the scan pins and a spare flop's output, which drives the chain
+    spare_group = next(index for index, rule in enumerate(rules) if rule[0] == "Spare cells")
+    in_use = set()
+    for net in design["nets"]:
+        if net["clock"]:
+            continue
+        spares = set()
+        others = False
+        for inst, pin in net["pins"]:
+            if inst not in cells or pin in SCAN_PINS:
+                continue
+            if unescape(inst).startswith("spare_"):
+                if not (pin == "QN" and cells[inst][0].startswith("SDFH")):
+                    spares.add(inst)
+            else:
+                others = True
+        if others:
+            in_use.update(spares)
+    for name in in_use:
+        labels[name] = spare_group + 1
     return cells, labels, seeds, named, named_unmatched
 
 

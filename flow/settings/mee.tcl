@@ -31,3 +31,34 @@ set key_scan_chain 23                    ;# the key_clk flops, kept apart
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.45
+
+# SPARES
+set spare_distance 60.0
+set spare_share 0.01
+set placed_cells_estimate 36341
+
+# Bypass bank: the masters that release 1.0's ECO added, with their threshold voltages and a
+# quarter more of each, rounded up. Cells that stood in the ECO region form its region part,
+# the rest its compare part, and its buffers off the region the wire buffers.
+set bank_region {
+  AND2x4_ASAP7_75t_R 2 AND2x4_ASAP7_75t_SL 2 AND3x1_ASAP7_75t_R 2 AND3x4_ASAP7_75t_L 2
+  AND3x4_ASAP7_75t_SL 2 AND4x1_ASAP7_75t_L 2 AND4x1_ASAP7_75t_R 13 AND4x1_ASAP7_75t_SL 3
+  AND5x1_ASAP7_75t_L 7 AND5x1_ASAP7_75t_R 5 AND5x1_ASAP7_75t_SL 2 AO21x1_ASAP7_75t_R 64
+  AO21x2_ASAP7_75t_R 2 AO21x2_ASAP7_75t_SL 2 AO32x1_ASAP7_75t_R 3 AO332x1_ASAP7_75t_L 7
+  AO332x1_ASAP7_75t_R 54 AO332x1_ASAP7_75t_SL 2 AOI211x1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 65
+  INVx4_ASAP7_75t_SL 2 NOR2x1_ASAP7_75t_R 2 OA21x2_ASAP7_75t_R 2 OR2x2_ASAP7_75t_R 2
+  BUFx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_R 2 BUFx3_ASAP7_75t_R 2
+}
+set bank_compare {
+  AND2x2_ASAP7_75t_R 3 AND5x1_ASAP7_75t_R 4 AO21x1_ASAP7_75t_R 4 AO221x1_ASAP7_75t_R 13
+  AO32x1_ASAP7_75t_L 2 AO32x1_ASAP7_75t_R 48 AO33x2_ASAP7_75t_R 10 INVx1_ASAP7_75t_R 7
+  INVx1_ASAP7_75t_SL 2 NOR2x1_ASAP7_75t_R 3 OA21x2_ASAP7_75t_R 3 OR2x2_ASAP7_75t_R 3
+  OR5x1_ASAP7_75t_R 5 OR5x1_ASAP7_75t_SL 2
+}
+set bank_wire {
+  BUFx2_ASAP7_75t_L 4 BUFx2_ASAP7_75t_R 7 BUFx3_ASAP7_75t_L 2 BUFx3_ASAP7_75t_R 9
+  BUFx3_ASAP7_75t_SL 2
+}
+set bank_tap {BUFx2_ASAP7_75t_R 8 BUFx2_ASAP7_75t_L 8}
+set bank_flops {SDFHx4_ASAP7_75t_R 5}
+set bank_tie_fanout 16                   ;# spare cells on one tie cell

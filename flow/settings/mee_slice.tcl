@@ -25,3 +25,8 @@ set scan_chain_max_length 400
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.65
+
+# SPARES
+set spare_distance 40.0                  ;# um from any cell to its nearest cluster
+set spare_share 0.01                     ;# of the placed cells
+set placed_cells_estimate 47601          ;# placed cells of release 1.0, without spares
