@@ -11,7 +11,8 @@ specification. Faults found later by the runs and by the protocol models are
 added as I1 to I4. The last column names the testbench run (``+test=NAME``),
 the run record (by its title) or the protocol model that covers each row. A
 later change of the architecture gets the same review, and its findings are
-added here.
+added here. The plan for spare cells and a metal-only ECO (release 1.1) was
+reviewed before work, and its findings are W1 to W4.
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +262,49 @@ added here.
      - The NoC master sends an open only when no read of the tensor is
        outstanding, as the specification and the integration notes state.
      - message model (its counterexample), not yet a testbench run
+   * - W1
+     - high
+     - An all-RVT bypass bank. Release 1.0's ECO added at least 13 LVT and
+       11 SLVT cells, and in RVT its AO332 and AO21 select is about 40 ps
+       slower at SS, against +31 and +38 ps on the bypass's worst paths.
+     - The bank holds release 1.0's added masters with their threshold
+       voltages, and a quarter more of each.
+     - floorplan and scan check, item ``spares:bank`` on the placed and
+       routed top; record "Release 1.1: spare cells and the metal-only ECO"
+   * - W2
+     - high
+     - A bank placed with the floorplan stands far from registers that are
+       placed only later. A compare 20 um off its drivers adds about 3.5 fF,
+       about 23 ps on a register's QN, on a path that release 1.0's ECO
+       already took from +66.7 to +26.7 ps. Release 1.0 also needed 12
+       buffers on tapped base nets, and SDFHx4 flops.
+     - The compare part and the flops are placed after global placement at
+       the placed middle of their drivers and fixed, the flops are on
+       ``core_clk`` before the tree and are SDFHx4, and 16 tap buffers
+       stand beside the tapped registers.
+     - floorplan and scan check, items ``spares:flops_on_clock``,
+       ``spares:flops_on_chains`` and ``spares:flops_on_leaves``; record
+       "Release 1.1: spare cells and the metal-only ECO" (distance of each
+       used spare)
+   * - W3
+     - medium
+     - The floorplan check runs in CI on the scan and placed DEFs, which
+       have no tree, so an item for spare flops on clock leaves cannot run
+       there, and spares placed before the scan stage would make the check
+       take the scan DEF for a placed one and skip its starting utilization.
+     - Clock net and chain membership are checked from placement on, leaves
+       on routed DEFs, and spares are left out of the check's test for a
+       placed DEF and out of both utilizations.
+     - floorplan and scan check on ``2_5_scan.def`` (``outline:utilization``
+       stays) and on ``6_final.def`` (``spares:flops_on_leaves``)
+   * - W4
+     - low
+     - The kit's RVT library has no 2:1 mux, and its hold buffers are xp67
+       cells that the flow's dont-use list bars, so fixes synthesized by the
+       flow would never map onto them.
+     - Clusters hold only masters that the dont-use list allows, and a mux
+       is built from an AO22 and an inverter.
+     - floorplan and scan check, item ``spares:masters``
 
 For B1, the workload run passes at 4.28 cycles a line with the top RTL that
 the specification describes. The earlier top RTL, without the dispatch limit,

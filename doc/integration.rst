@@ -185,6 +185,34 @@ Test
   the line masks) is neither cleared by a reset nor kept off the scan chains.
   Scan access must therefore be closed on a card that holds keys.
 
+Spare cells
+===========
+
+Both levels hold spare cells for chip-level ECOs. Each is a fixed instance
+whose name starts with ``spare_`` and then names its site, so they are found
+in the netlist or the DEF by that prefix.
+
+- General clusters: ``spare_g<column>_<row>_<n>`` with the tie cell
+  ``spare_g<column>_<row>_tie``. Each cluster holds one RVT INVx2, INVx4,
+  BUFx2, BUFx4, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AOI22x1, AO22x1, XNOR2x1
+  and SDFHx1. A slice has 40 clusters (every cell within 14 um of one), and
+  the top 30 (every cell within 41 um).
+- The bypass bank at the top: ``spare_bypass_region_<n>``,
+  ``spare_bypass_compare_<n>``, ``spare_bypass_tap_<n>``,
+  ``spare_bypass_wire_<n>`` and ``spare_bypass_flop_<n>``, with tie cells
+  ``spare_bypass_<part>_tie<k>``. It is kept for the tensor-table version
+  bypass, and what that change leaves is free for other fixes.
+- Every data input of an unused spare is on the net
+  ``<tie cell>_low``, driven by a TIELOx1 of its own site, and its output is
+  open. To use a spare, move its inputs off that net. A gate that a change
+  no longer needs stays in place with its inputs tied, as a spare.
+- Spare flops (SDFHx1 in the clusters, SDFHx4 in the bank) are clocked by
+  leaves of the ``core_clk`` tree and are on the scan chains, with D on the
+  tie net. Their QN drives the chain, so a spare flop used for logic stays
+  in its chain and shifts like any other flop.
+- Spares and their tie nets carry the layout database's dont-touch flag,
+  which a change must clear on what it uses.
+
 Power
 =====
 

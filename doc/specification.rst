@@ -1211,6 +1211,109 @@ column and at the keystream buffer's pins. Global routing of the final slice
 left no edge over its adjusted capacity (record "Slice clock tree, routing
 and views").
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fix found after the base layers are
+made can be wired in metal alone. A spare's instance name starts with
+``spare_`` and names its site. Spares are placed by their own layout stage
+after scan insertion, fixed, and never resized or moved by later stages.
+They are not counted toward the planned sizes or the starting utilization.
+
+General spares stand in clusters of one RVT cell of each of these masters,
+all allowed by the flow's dont-use list: INVx2, INVx4, BUFx2, BUFx4, NAND2x1,
+NOR2x1, AOI21x1, OAI21x1, AOI22x1, AO22x1, XNOR2x1 and one SDFHx1 scan flop,
+with a TIELOx1 of the cluster's own on every data input. Outputs stay open. A
+2:1 mux is built from an AO22 and an inverter, because the RVT library has
+no mux that the dont-use list allows. The scan flop is the scan stage's own
+master. It is clocked by ``core_clk`` from before the clock tree is built, so
+the tree gives it a leaf, holds D low and is stitched into the chains like
+every other flop. No clock gate is added for spare flops.
+
+The cluster count is 1% of the level's placed cells (release 1.0's count,
+without spares) over the 13 cells of a cluster, rounded up. The stage lays a
+lattice over the core, moves each point to the nearest free row room, merges
+points that meet and searches the lattice pitch until the count is met. Free
+room farther than three quarters of the distance limit from every cluster
+would get another cluster, and none needed one.
+
+.. list-table:: General spares (layout stage ``2_6_spares``)
+   :header-rows: 1
+   :widths: 16 16 16 16 18 18
+
+   * - level
+     - clusters wanted
+     - lattice pitch
+     - clusters, cells
+     - farthest cell
+     - distance limit
+   * - slice
+     - 37
+     - 18.9 um
+     - 40, 520
+     - 13.5 um
+     - 40 um
+   * - top
+     - 28
+     - 54.5 um
+     - 30, 390
+     - 40.5 um
+     - 60 um
+
+At the top the cells stand only in the 3.5 um south strip and the north
+strip, since the slices fill the row between them.
+
+The top also holds a bank for the functional ECO (the tensor-table version
+bypass), so that the change can be made as a metal-only stepping of the base.
+A metal-only change can neither resize a cell nor change its threshold
+voltage, so the bank holds every master that release 1.0's all-layer ECO
+added, with its threshold voltage, and a quarter more of each, rounded up.
+That includes 13 LVT and 11 SLVT logic cells, because in RVT the bypass's
+AO332 and AO21 select is about 40 ps slower at SS than the paths' margins.
+
+.. list-table:: Bypass bank at the top
+   :header-rows: 1
+   :widths: 18 12 12 58
+
+   * - part
+     - cells
+     - ties
+     - masters and place
+   * - region
+     - 257
+     - 17
+     - the cone part of the change (AO21, AO332, INV, AND4, AND5 and others),
+       spread evenly over the room that the floorplan kept beside the tensor
+       table's read data
+   * - compare
+     - 109
+     - 7
+     - AO32, AO221, AO33, OR5 and others, at the placed middle of the
+       registers and gates that each compare of the change reads
+   * - tap
+     - 16
+     - 4
+     - BUFx2 (RVT and LVT) beside each group of tapped registers, so that a
+       compare never loads a register's weak QN directly
+   * - wire
+     - 24
+     - 12
+     - BUFx2 and BUFx3 in pairs on the line from the compares to the region
+   * - flop
+     - 5
+     - 5
+     - SDFHx4, the size that the change's registers needed for their 175 um
+       run, on ``core_clk`` leaves and in the chains
+
+The compare, tap, wire and flop parts are placed after global placement and
+fixed before legalization, from the change's cones against the netlist that
+enters placement (``bank_plan.tcl``, made by the same script as the ECO's
+patch). A bank placed with the floorplan would stand far from registers that
+are placed only later: a compare 20 um off its drivers adds about 3.5 fF, or
+23 ps on a register's QN. The floorplan's partial blockage over the ECO room
+is removed once the region part stands in it, because the legalizer takes a
+partial blockage for room without rows.
+
 Power grid
 ==========
 

@@ -219,23 +219,29 @@ proc driver_inst {net} {
 }
 
 # ECO REGION
-# The partial blockage that the floorplan kept beside the tensor table's read data
-# The legalizer keeps every cell off a placement blockage, partial or not, so the blockage goes
-# once its box is known: the change takes the room that it kept.
+# The room beside the tensor table's read data, where the bypass bank's region part stands. The
+# base's spares stage took the floorplan's partial blockage off, since the legalizer keeps every
+# cell off a placement blockage, partial or not.
 set eco_box ""
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
-    set eco_box [[$blockage getBBox] getBox]
-    odb::dbBlockage_destroy $blockage
+foreach inst [$block getInsts] {
+  if {[string match spare_bypass_region_* [$inst getName]]} {
+    set box [$inst getBBox]
+    if {$eco_box eq ""} {
+      set eco_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $eco_box x0 y0 x1 y1
+      set eco_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
   }
 }
 if {$eco_box eq ""} {
-  error "no ECO region in the base database"
+  error "no bypass bank region part in the base database"
 }
-set eco_x [expr {([$eco_box xMin] + [$eco_box xMax]) / 2}]
-set eco_y [expr {([$eco_box yMin] + [$eco_box yMax]) / 2}]
-puts [format "eco: region %.2f %.2f to %.2f %.2f um" [um [$eco_box xMin]] [um [$eco_box yMin]] \
-  [um [$eco_box xMax]] [um [$eco_box yMax]]]
+lassign $eco_box eco_x0 eco_y0 eco_x1 eco_y1
+set eco_x [expr {($eco_x0 + $eco_x1) / 2}]
+set eco_y [expr {($eco_y0 + $eco_y1) / 2}]
+puts [format "eco: region %.2f %.2f to %.2f %.2f um" [um $eco_x0] [um $eco_y0] [um $eco_x1] [um $eco_y1]]
 
 # OLD CONES
 # Gates that fed the changed inputs, back to registers, macros and ports
