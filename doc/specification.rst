@@ -1267,9 +1267,13 @@ The top also holds a bank for the functional ECO (the tensor-table version
 bypass), so that the change can be made as a metal-only stepping of the base.
 A metal-only change can neither resize a cell nor change its threshold
 voltage, so the bank holds every master that release 1.0's all-layer ECO
-added, with its threshold voltage, and a quarter more of each, rounded up.
-That includes 13 LVT and 11 SLVT logic cells, because in RVT the bypass's
-AO332 and AO21 select is about 40 ps slower at SS than the paths' margins.
+added, with the threshold voltage that repair gave it, and every master of
+the change's synthesized cones. Each master takes the larger of the two
+counts and a quarter more, rounded up. That includes at least 13 LVT and 11
+SLVT logic cells, because in RVT the bypass's AO332 and AO21 select is about
+40 ps slower at SS than the paths' margins. The cones' own masters matter
+where repair resized a gate, because an AND2x2 that release 1.0 sized up to
+AND2x4 is an AND2x2 again in the change's netlist.
 
 .. list-table:: Bypass bank at the top
    :header-rows: 1
@@ -1280,14 +1284,14 @@ AO332 and AO21 select is about 40 ps slower at SS than the paths' margins.
      - ties
      - masters and place
    * - region
-     - 257
-     - 17
+     - 286
+     - 18
      - the cone part of the change (AO21, AO332, INV, AND4, AND5 and others),
        spread evenly over the room that the floorplan kept beside the tensor
        table's read data
    * - compare
-     - 109
-     - 7
+     - 118
+     - 8
      - AO32, AO221, AO33, OR5 and others, at the placed middle of the
        registers and gates that each compare of the change reads
    * - tap
