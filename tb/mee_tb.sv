@@ -716,6 +716,7 @@ module mee_tb;
   bit mc_hold          = 0;                // start no new B or R beat
   int mc_grouped       = 0;                // runs of one slice's lines sent back to back
   int mc_by_id         = 0;                // R lines by controller ID: 1 highest first, -1 lowest first
+  bit mc_r_pace [$];                       // R valid only in the cycles marked 1, repeating
 
   initial begin
     for (int id = 0; id < 128; id++)
@@ -991,7 +992,8 @@ module mee_tb;
       mc_rvalid = 1'b0;
       if (!mc_hold && mc_plan_line.size() == 0)
         plan_mc_r();
-      if (!mc_hold && mc_plan_line.size() > 0 && rng_mc.chance(mc_valid_percent)) begin
+      if (!mc_hold && mc_plan_line.size() > 0 && rng_mc.chance(mc_valid_percent)
+          && (mc_r_pace.size() == 0 || mc_r_pace[cycle % mc_r_pace.size()])) begin
         mc_r_current = mc_plan_line.pop_front();
         mc_r_current_beat = mc_plan_beat.pop_front();
         mc_rvalid = 1'b1;
@@ -2572,6 +2574,16 @@ module mee_tb;
     for (int index = 0; index < 96; index++)
       issue(line_read(67, 2'(index % 2), line_of(67, index)));
     wait_idle();
+
+    // The same runs with R valid in six cycles of every eight, so that the beats leave the buffer
+    // port free now and then while blocks wait for it. A waiting block must still be written before
+    // the next wave of its slice finishes, or that wave overwrites it and its line returns wrong
+    // plaintext or never ends.
+    mc_r_pace = '{1, 1, 1, 1, 0, 1, 1, 0};
+    for (int index = 0; index < 96; index++)
+      issue(line_read(68, 2'(index % 2), line_of(68, index)));
+    wait_idle();
+    mc_r_pace.delete();
     mc_group_slice = 0;
     mc_latency_min = 4;
     mc_latency_max = 24;
