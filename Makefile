@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LEVELS := mee_slice mee
 
-.PHONY: eco-bench-on-base check-floorplan-mee_eco scan-shift-mee_eco eco-frozen eco-frozen-check pictures eco-sources eco-layout all rtl-lint model vectors-check model-test synth-slice synth-top equiv-slice equiv-top \
+.PHONY: eco-bench-on-base check-floorplan-mee_eco scan-shift-mee_eco eco-frozen eco-frozen-check eco-metal pictures eco-sources eco-layout all rtl-lint model vectors-check model-test synth-slice synth-top equiv-slice equiv-top \
 	signoff-early signoff signoff-slice signoff-top signoff-eco release release-slice release-top \
 	release-eco ci ci-signoff ci-signoff-top ci-signoff-slice \
 	ci-signoff-eco ci-flow test FORCE
@@ -84,7 +84,7 @@ synth-top: $(BUILD)/mee/synth/mee.v
 # The stage files that the targets below take are $(BUILD)/LEVEL/3_place.def after global
 # placement and its repair, and $(BUILD)/LEVEL/6_final.def and 6_final.gds at the end.
 # The ECO revision mee_eco is the top mee, built in a folder of its own.
-design_of = $(patsubst mee_eco,mee,$(1))
+design_of = $(if $(filter mee_eco%,$(1)),mee,$(1))
 stage_env = LEVEL=$(call design_of,$(1)) BUILD_DIR=$(BUILD)/$(1) \
 	NETLIST=$(BUILD)/$(1)/synth/$(call design_of,$(1)).v SDC=constraints/$(call design_of,$(1))_layout.sdc \
 	MODE_SDCS="constraints/$(call design_of,$(1))_func.sdc constraints/$(call design_of,$(1))_shift.sdc" \
@@ -100,6 +100,7 @@ LEF_FILES_mee_slice := $(CELL_LEFS) $(LEF_DIR)/fakeram_32x46.lef $(LEF_DIR)/fake
 LEF_FILES_mee := $(CELL_LEFS) $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram_256x128.lef \
 	$(BUILD)/mee_slice/mee_slice.lef
 LEF_FILES_mee_eco = $(LEF_FILES_mee)
+LEF_FILES_mee_eco_metal = $(LEF_FILES_mee)
 
 # The stages after placement expand the view lists above when they are read
 include flow/backend.mk
@@ -190,6 +191,29 @@ $(BUILD)/mee_eco/6_final.def $(BUILD)/mee_eco/6_final.v $(BUILD)/mee_eco/6_final
 
 eco-layout: $(BUILD)/mee_eco/6_final.gds
 
+# METAL-ONLY ECO
+# The same change made with the base's spare cells alone, so that only wires and vias differ from
+# the base. On the final base it misses setup on one path (record "Release 1.1: spare cells and
+# the metal-only ECO"), so the ECO revision comes from the stage above, and this one is built in
+# a folder of its own.
+$(eval $(call stamp_rule,$(BUILD)/mee_eco_metal/eco.sha256,$(BUILD)/mee_eco/eco_patch.tcl $(BUILD)/mee/6_final.def \
+	$(BUILD)/mee/reports/scan_chains.txt flow/eco_metal.tcl flow/backend.tcl flow/common.tcl flow/settings/mee.tcl \
+	constraints/mee_layout.sdc constraints/mee_interface.sdc $(SLICE_FINAL_VIEWS),$(TOOL_VERSIONS)))
+$(BUILD)/mee_eco_metal/eco.sha256: $(BUILD)/mee_eco/eco_patch.tcl $(BUILD)/mee/6_final.odb
+
+$(BUILD)/mee_eco_metal/6_final.odb: $(BUILD)/mee_eco_metal/eco.sha256
+	$(call backend_run,mee_eco_metal,flow/eco_metal.tcl,eco_metal,BASE_DB=$(BUILD)/mee/6_final.odb \
+	  BASE_CHAINS=$(BUILD)/mee/reports/scan_chains.txt ECO_PATCH=$(BUILD)/mee_eco/eco_patch.tcl)
+
+$(BUILD)/mee_eco_metal/6_final.def: $(BUILD)/mee_eco_metal/6_final.odb
+	@test -f $@
+
+# The two GDS files layer by layer: the target fails where a cell layer differs
+eco-metal: $(BUILD)/mee/6_final.gds $(BUILD)/mee_eco_metal/6_final.gds scripts/gds_layers.py
+	python3 scripts/gds_layers.py --layer-properties $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  $(BUILD)/mee/6_final.gds $(BUILD)/mee_eco_metal/6_final.gds > $(BUILD)/mee_eco_metal/reports/gds_layers.txt; \
+	  status=$$?; cat $(BUILD)/mee_eco_metal/reports/gds_layers.txt; exit $$status
+
 # Floorplan and scan checks of the routed ECO: its chains, with the new registers in them, are
 # traced on the layout and shifted in simulation of its netlist. The ECO region is where the
 # bypass bank's region part stands.
@@ -235,7 +259,7 @@ signoff-eco: signoff-slice eco-frozen-check $(BUILD)/mee_eco/6_final.def $(BUILD
 	signoff run signoff/mee_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) -D slice_views=$(SLICE_VIEW_DIR)
 
 # The project's own checks of what the command does not judge, and the hand-off views
-signoff: signoff-top signoff-eco backend-checks eco-checks eco-bench-on-base handoff pictures \
+signoff: signoff-top signoff-eco backend-checks eco-checks eco-bench-on-base eco-metal handoff pictures \
 	$(foreach level,$(LEVELS),check-floorplan-$(level) scan-shift-$(level))
 
 # RELEASE

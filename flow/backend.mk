@@ -55,15 +55,15 @@ $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 define final_rules
 # GDS
 $(call stamp_rule,$(BUILD)/$(1)/gds.sha256,$(BUILD)/$(1)/6_final.def flow/gds_merge.py \
-	$(if $(filter mee mee_eco,$(1)),$(BUILD)/mee_slice/6_final.gds $(SLICE_VIEW_DIR)/mee_slice.lef),)
+	$(if $(filter mee mee_eco mee_eco_metal,$(1)),$(BUILD)/mee_slice/6_final.gds $(SLICE_VIEW_DIR)/mee_slice.lef),)
 $(BUILD)/$(1)/gds.sha256: $(BUILD)/$(1)/6_final.def \
-	$(if $(filter mee mee_eco,$(1)),$(BUILD)/mee_slice/6_final.gds $(SLICE_VIEW_DIR)/mee_slice.lef)
+	$(if $(filter mee mee_eco mee_eco_metal,$(1)),$(BUILD)/mee_slice/6_final.gds $(SLICE_VIEW_DIR)/mee_slice.lef)
 
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/gds.sha256
 	python3 flow/gds_merge.py --def $(BUILD)/$(1)/6_final.def \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(filter-out %/mee_slice.lef,$(LEF_FILES_$(1))) $(if $(filter mee mee_eco,$(1)),$(SLICE_VIEW_DIR)/mee_slice.lef) \
-	  --gds $(CELL_GDS) $(if $(filter mee mee_eco,$(1)),$(BUILD)/mee_slice/6_final.gds) \
+	  --lef $(filter-out %/mee_slice.lef,$(LEF_FILES_$(1))) $(if $(filter mee mee_eco mee_eco_metal,$(1)),$(SLICE_VIEW_DIR)/mee_slice.lef) \
+	  --gds $(CELL_GDS) $(if $(filter mee mee_eco mee_eco_metal,$(1)),$(BUILD)/mee_slice/6_final.gds) \
 	  --allow-empty 'fakeram*' --out $$@ > $(BUILD)/$(1)/reports/gds.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/reports/gds.log; exit 1; }
 	tail -n 1 $(BUILD)/$(1)/reports/gds.log
@@ -71,7 +71,7 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/gds.sha256
 # PICTURE
 $(BUILD)/$(1)/6_final.png: $(BUILD)/$(1)/6_final.def flow/picture.tcl $(BACKEND_INPUTS_$(1))
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_WIDTH=500 \
-	  $(if $(filter mee mee_eco,$(1)),BLOCK_LEF=$(SLICE_VIEW_DIR)/mee_slice.lef) \
+	  $(if $(filter mee mee_eco mee_eco_metal,$(1)),BLOCK_LEF=$(SLICE_VIEW_DIR)/mee_slice.lef) \
 	  $(LAYOUT_VIEWER) -no_init -exit flow/picture.tcl > $(BUILD)/$(1)/reports/picture.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/reports/picture.log; exit 1; }
 
@@ -92,15 +92,15 @@ vt-share-$(1): $(BUILD)/$(1)/6_final.odb $(BACKEND_INPUTS_$(1))
 	  grep -E '^(FAIL|PASS)' $(BUILD)/$(1)/reports/vt_share.log; exit $$$$status
 
 # Four-state simulation of the routed netlist from reset, with the kit's cell models
-xcheck-$(1): $(BUILD)/$(1)/6_final.v $(if $(filter mee mee_eco,$(1)),$(BUILD)/mee_slice/6_final.v) scripts/xcheck.py
+xcheck-$(1): $(BUILD)/$(1)/6_final.v $(if $(filter mee mee_eco mee_eco_metal,$(1)),$(BUILD)/mee_slice/6_final.v) scripts/xcheck.py
 	python3 scripts/xcheck.py --level $(call design_of,$(1)) --netlist $(BUILD)/$(1)/6_final.v \
-	  $(if $(filter mee mee_eco,$(1)),--block-netlist $(BUILD)/mee_slice/6_final.v) --platform $(PLATFORM_DIR) \
+	  $(if $(filter mee mee_eco mee_eco_metal,$(1)),--block-netlist $(BUILD)/mee_slice/6_final.v) --platform $(PLATFORM_DIR) \
 	  --macro-models $(sort $(wildcard sim/macros/*.sv)) --out $(BUILD)/$(1)/xcheck
 	$$(call simulate_netlist_list,$(BUILD)/$(1)/xcheck,files.f,xcheck_$(call design_of,$(1)))
 
 .PHONY: clock-report-$(1) vt-share-$(1) xcheck-$(1)
 endef
-$(foreach level,$(LEVELS) mee_eco,$(eval $(call final_rules,$(level))))
+$(foreach level,$(LEVELS) mee_eco mee_eco_metal,$(eval $(call final_rules,$(level))))
 
 # SLICE VIEWS FOR THE TOP
 # One session a corner, from the routed slice and its extracted parasitics

@@ -601,7 +601,11 @@ proc chain_insert {chains_name inst peer} {
     }
     set index [lindex $words 1]
     if {$position == [llength $order] - 1} {
-      set successor [[$block findInst "scan_out_buffer_$index"] findITerm A]
+      set buffer [$block findInst "scan_out_buffer_$index"]
+      if {$buffer eq "NULL"} {
+        error "$peer_name ends chain $index, whose output buffer repair has replaced"
+      }
+      set successor [$buffer findITerm A]
     } else {
       set successor [[find_inst [lindex $order [expr {$position + 1}]]] findITerm SI]
     }
@@ -622,6 +626,15 @@ proc chain_insert {chains_name inst peer} {
   }
   set chains $updated
   return $link
+}
+
+# Last flop of each chain, which drives the scan output through a port buffer
+proc chain_tails {chains} {
+  set tails [dict create]
+  foreach line $chains {
+    dict set tails [lindex [split $line " "] end] 1
+  }
+  return $tails
 }
 
 proc read_chains {path} {

@@ -15,6 +15,72 @@ buffer_ports -inputs -outputs
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
+# SPARE FLOPS
+# Each general cluster's scan flop stands beside the register placed nearest the cluster, D on
+# the cluster's tie cell. It takes that register's clock net, gated or not, and joins the scan
+# chain right behind it. Flops at the clusters' own sites, fixed before the first placement or
+# after this one, each left the top's tree with trunk wires over 130 um and slews up
+# to 99 ps at SS; beside a register the tree gives a flop a leaf that it already has.
+spare_room_init
+
+# The stitch stage's order, into which the spare flops go; the result is the layout's chains.
+# The last flop of a chain is passed over, since port buffering replaced its output buffer.
+set chains [read_chains $build_dir/reports/scan_chains_stitch.txt]
+set tails [chain_tails $chains]
+set registers {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]
+      && ![dict exists $tails [$inst getName]] && [clock_source [$inst findITerm CLK]] eq "core_clk"} {
+    lappend registers $inst
+  }
+}
+proc nearest_register {x y} {
+  global registers
+  set nearest ""
+  set nearest_distance 0
+  foreach register $registers {
+    set box [$register getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $register
+      set nearest_distance $distance
+    }
+  }
+  return $nearest
+}
+set cluster_points [dict create]
+foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]] || [string match spare_p* [$inst getName]]} {
+    regsub {^spare_(.*)_(tie|[0-9]+)$} [$inst getName] {\1} site
+    set box [$inst getBBox]
+    dict lappend cluster_points $site [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set flop_master [lsearch -inline -glob $spare_cluster SDFH*]
+dict for {site points} $cluster_points {
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  set x [expr {$x / [llength $points]}]
+  set y [expr {$y / [llength $points]}]
+  set register [nearest_register $x $y]
+  set register_box [$register getBBox]
+  set flop [spare_create "spare_${site}_[llength $points]" $flop_master \
+    [expr {([$register_box xMin] + [$register_box xMax]) / 2}] [expr {([$register_box yMin] + [$register_box yMax]) / 2}]]
+  $flop setDoNotTouch 0
+  set tie_net [[[$block findInst "spare_${site}_tie"] findITerm L] getNet]
+  $tie_net setDoNotTouch 0
+  [$flop findITerm D] connect $tie_net
+  $tie_net setDoNotTouch 1
+  [$flop findITerm CLK] connect [[$register findITerm CLK] getNet]
+  [$flop findITerm SE] connect [[$register findITerm SE] getNet]
+  chain_insert chains $flop $register
+}
+puts "place: [dict size $cluster_points] cluster flops on the chains"
+
 # BYPASS BANK
 # The bank's compare part stands where the change's compares will, at the placed middle of the
 # registers and gates that each compare reads, from the change's cones in bank_plan.tcl. Tap
@@ -135,7 +201,9 @@ if {$level eq "mee"} {
   set items [lsort -integer -index 1 $items]
   set tap_spares [spare_place bypass_tap $items 4 $clock_net]
 
-  # Wire buffers in pairs, evenly on the line from the compares' middle to the ECO region
+  # Wire buffers in pairs on the long runs of the change: from the compares' middle to the ECO
+  # region, and from the region to each changed register that stands over 40 um from it. Each
+  # run takes pairs in turn, spread evenly along it.
   set region_x 0
   set region_y 0
   set region_count 0
@@ -149,22 +217,45 @@ if {$level eq "mee"} {
   }
   set region_x [expr {$region_x / $region_count}]
   set region_y [expr {$region_y / $region_count}]
+  set runs [list [list {*}$middle $region_x $region_y]]
+  set far_sinks [dict create]
+  foreach rewire $eco_rewires {
+    set sink [lindex $rewire 0]
+    set register [find_inst [string range $sink 0 [expr {[string last / $sink] - 1}]]]
+    lassign [center_of $register] sx sy
+    if {hypot($sx - $region_x, $sy - $region_y) > [dbu 40.0] && ![dict exists $far_sinks [$register getName]]} {
+      dict set far_sinks [$register getName] 1
+      lappend runs [list $region_x $region_y $sx $sy]
+    }
+  }
   set masters {}
   foreach {master count} $bank_wire {
     lappend masters {*}[lrepeat $count $master]
   }
-  set items {}
   set pairs [expr {([llength $masters] + 1) / 2}]
-  for {set index 0} {$index < [llength $masters]} {incr index} {
-    set master [lindex $masters $index]
-    set share [expr {($index / 2 + 0.5) / $pairs}]
-    lappend items [list $master [expr {round([lindex $middle 0] + $share * ($region_x - [lindex $middle 0]))}] \
-      [expr {round([lindex $middle 1] + $share * ($region_y - [lindex $middle 1]))}]]
+  set run_pairs [lrepeat [llength $runs] 0]
+  for {set pair 0} {$pair < $pairs} {incr pair} {
+    set run [expr {$pair % [llength $runs]}]
+    lset run_pairs $run [expr {[lindex $run_pairs $run] + 1}]
+  }
+  set items {}
+  set index 0
+  foreach run $runs count $run_pairs {
+    lassign $run x0 y0 x1 y1
+    for {set pair 0} {$pair < $count} {incr pair} {
+      set share [expr {($pair + 0.5) / $count}]
+      foreach copy {0 1} {
+        if {$index < [llength $masters]} {
+          lappend items [list [lindex $masters $index] [expr {round($x0 + $share * ($x1 - $x0))}] \
+            [expr {round($y0 + $share * ($y1 - $y0))}]]
+          incr index
+        }
+      }
+    }
   }
   set wire_spares [spare_place bypass_wire $items 2 $clock_net]
 
   # Flops beside the compares that feed the change's registers, the last one at their middle
-  set chains [read_chains $build_dir/reports/scan_chains.txt]
   set masters {}
   foreach {master count} $bank_flops {
     lappend masters {*}[lrepeat $count $master]
@@ -182,13 +273,6 @@ if {$level eq "mee"} {
     lappend items [list $master {*}$point]
   }
   set flop_spares [spare_place bypass_flop $items 1 $clock_net]
-  set registers {}
-  foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]
-        && [clock_source [$inst findITerm CLK]] eq "core_clk"} {
-      lappend registers $inst
-    }
-  }
   foreach flop $flop_spares {
     lassign [center_of $flop] fx fy
     set nearest ""
@@ -204,11 +288,13 @@ if {$level eq "mee"} {
     [$flop findITerm SE] connect [[$nearest findITerm SE] getNet]
     chain_insert chains $flop $nearest
   }
-  write_chains $build_dir/reports/scan_chains.txt $chains
   global_connect
-  puts [format "place: bypass bank of %d compare spares, %d tap buffers, %d wire buffers and %d flops" \
-    [llength $compare_spares] [llength $tap_spares] [llength $wire_spares] [llength $flop_spares]]
+  puts [format "place: bypass bank of %d compare spares, %d tap buffers, %d wire buffers on %d runs and %d flops" \
+    [llength $compare_spares] [llength $tap_spares] [llength $wire_spares] [llength $runs] [llength $flop_spares]]
 }
+
+write_chains $build_dir/reports/scan_chains.txt $chains
+global_connect
 
 # REPAIR
 # scan_mode is held by case analysis in the layout constraints, and

@@ -128,15 +128,17 @@ proc touched_nets {before} {
 extract
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
-puts [format "route: extracted setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+set slew_misses [sta::max_slew_violation_count]
+puts [format "route: extracted setup %.1f ps, hold %.1f ps, %d slew misses" $setup_slack $hold_slack $slew_misses]
 
 # A miss on the extracted wires is repaired in one round. The repair works
 # on the extracted parasitics, only the nets that it touched lose their
 # wires, and the router then completes them around the rest.
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0} {
   remove_fillers
   global_route -start_incremental
   set before [layout_snapshot]
+  repair_design
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

@@ -56,24 +56,84 @@ if {$level eq "mee"} {
 }
 
 # GENERAL CLUSTERS
-# The count gives the cluster pitch over the free row area. A lattice at that pitch is laid
-# over the core and each point moves to the nearest free room, where points that meet are
-# merged; the pitch is searched until the count is met.
+# The clusters' flops are added by the placement stage, beside registers.
+#
+# A first placement, by wire length only as in the stitch stage, shows where the cells will
+# gather. Clusters stand on a lattice over the core, each point moved to the nearest free room
+# and kept only where that placement put cells around it, and points that meet are merged. The
+# pitch is searched until the count is met. Empty room gets no cluster, because a spare flop
+# there would only stretch the clock tree.
 set cluster_cells [expr {[llength $spare_cluster] + 1}]
 set cluster_count [expr {int(ceil($spare_share * $placed_cells_estimate / $cluster_cells))}]
+set cluster_width [dbu 3.0]
+global_placement -density $place_density
+
+# Cells that this placement left over room without rows (the slices' channels) are not counted,
+# since legalization moves them
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_spans [dict create]
+foreach row $spare_rows {
+  lassign $row row_y row_x0 row_x1
+  dict lappend row_spans [expr {$row_y / $row_height}] [list $row_x0 $row_x1]
+}
+set bin [dbu 5.0]
+set bins [dict create]
+set placed_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore] || [$master getType] eq "CORE_WELLTAP" || [is_spare $inst] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+  set on_row 0
+  set row_key [expr {$cy / $row_height}]
+  if {[dict exists $row_spans $row_key]} {
+    foreach span [dict get $row_spans $row_key] {
+      if {$cx >= [lindex $span 0] && $cx <= [lindex $span 1]} {
+        set on_row 1
+      }
+    }
+  }
+  if {!$on_row} {
+    continue
+  }
+  dict incr bins "[expr {$cx / $bin}] [expr {$cy / $bin}]"
+  lappend placed_cells [list $cx $cy]
+}
 set free_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set free_area [expr {$free_area + [um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
 }
-set cluster_width [dbu 3.0]
 
+proc cells_near {x y radius} {
+  global bins bin
+  set count 0
+  set reach [expr {int(ceil($radius / double($bin)))}]
+  set column [expr {$x / $bin}]
+  set row [expr {$y / $bin}]
+  for {set i [expr {$column - $reach}]} {$i <= $column + $reach} {incr i} {
+    for {set j [expr {$row - $reach}]} {$j <= $row + $reach} {incr j} {
+      if {[dict exists $bins "$i $j"] && hypot(($i + 0.5) * $bin - $x, ($j + 0.5) * $bin - $y) <= $radius} {
+        incr count [dict get $bins "$i $j"]
+      }
+    }
+  }
+  return $count
+}
+
+# A lattice point is kept where its circle holds a tenth of the cells that an even spread
+# over the free room would put there
 proc lattice_sites {pitch} {
-  global core_lx core_ly core_ux core_uy cluster_width
+  global core_lx core_ly core_ux core_uy cluster_width placed_cells free_area
   set columns [expr {max(1, round(($core_ux - $core_lx) / $pitch))}]
   set rows [expr {max(1, round(($core_uy - $core_ly) / $pitch))}]
   set step_x [expr {($core_ux - $core_lx) / $columns}]
   set step_y [expr {($core_uy - $core_ly) / $rows}]
+  set radius [dbu [expr {$pitch / 2}]]
+  set wanted [expr {0.1 * [llength $placed_cells] * 3.14159 * ($pitch / 2) ** 2 / $free_area}]
   set sites {}
   for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
@@ -85,9 +145,12 @@ proc lattice_sites {pitch} {
       }
       set px [expr {[lindex $place 0] + $cluster_width / 2}]
       set py [lindex $place 1]
+      if {[cells_near $px $py $radius] < $wanted} {
+        continue
+      }
       set merged 0
       foreach site $sites {
-        if {hypot([lindex $site 2] - $px, [lindex $site 3] - $py) < [dbu [expr {$pitch / 2}]]} {
+        if {hypot([lindex $site 2] - $px, [lindex $site 3] - $py) < $radius} {
           set merged 1
           break
         }
@@ -122,21 +185,12 @@ set pitch $best_pitch
 set sites [lattice_sites $pitch]
 puts [format "spares: %d clusters wanted, lattice pitch %.1f um gives %d" $cluster_count $pitch [llength $sites]]
 
-# Free room farther than three quarters of the distance limit from every cluster gets one more
+# A placed cell farther than three quarters of the distance limit from every cluster gets one
+# beside it
 set reach [dbu [expr {0.75 * $spare_distance}]]
 set added 0
-set samples {}
-set row_index 0
-foreach row [lsort -integer -index 0 $spare_rows] {
-  lassign $row row_y row_x0 row_x1
-  if {[incr row_index] % 4 == 0} {
-    for {set x $row_x0} {$x < $row_x1} {incr x [dbu 2.0]} {
-      lappend samples [list $x $row_y]
-    }
-  }
-}
-foreach sample $samples {
-  lassign $sample x y
+foreach cell $placed_cells {
+  lassign $cell x y
   set nearest ""
   foreach site $sites {
     set distance [expr {hypot([lindex $site 2] - $x, [lindex $site 3] - $y)}]
@@ -146,15 +200,25 @@ foreach sample $samples {
   }
   if {$nearest eq "" || $nearest > $reach} {
     set place [spare_find $x $y $cluster_width]
-    lappend sites [list extra [incr added] [expr {[lindex $place 0] + $cluster_width / 2}] [lindex $place 1]]
+    set px [expr {[lindex $place 0] + $cluster_width / 2}]
+    set py [lindex $place 1]
+    set taken 0
+    foreach site $sites {
+      if {hypot([lindex $site 2] - $px, [lindex $site 3] - $py) < $reach / 2} {
+        set taken 1
+      }
+    }
+    if {!$taken} {
+      lappend sites [list extra [incr added] $px $py]
+    }
   }
 }
-puts "spares: $added clusters added where free room lay beyond [um $reach] um"
+puts "spares: $added clusters added beside cells beyond [um $reach] um"
 
 foreach site $sites {
   lassign $site column row x y
   set name [expr {$column eq "extra" ? [format "p%d_%d" [expr {round([um $x])}] [expr {round([um $y])}]] : "g${column}_$row"}]
-  spare_group $name $spare_cluster $x $y $cluster_cells $clock_net
+  spare_group $name [lsearch -all -inline -not -glob $spare_cluster SDFH*] $x $y $cluster_cells $clock_net
 }
 
 set spare_count 0

@@ -97,7 +97,7 @@ proc port_net {name} {
 # SDFHx* has only QN, so every stage inverts the shifted data.
 set db [ord::get_db]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
-set report [open $build_dir/reports/scan_chains.txt w]
+set report [open $build_dir/reports/scan_chains_stitch.txt w]
 foreach {clock chain_indices} $chain_sets {
   set flops [dict get $domains $clock]
   set chains [order_chains $flops [llength $chain_indices]]

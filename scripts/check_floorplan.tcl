@@ -803,7 +803,7 @@ if {$is_placed} {
         set driver [[$other getInst] getMaster]
       }
     }
-    if {$driver eq "" || ![string match BUF* [$driver getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|ICG)} [$driver getName]]} {
       lappend off_leaf [$inst getName]
     }
   }
