@@ -138,7 +138,7 @@ $(foreach level,mee mee_eco,$(eval $(call flat_timing_rules,$(level))))
 flat-timing: flat-timing-mee
 
 .PHONY: cts-slice route-slice gds-slice views-slice cts-top route-top gds-top final-images \
-	flat-timing backend-checks eco-checks
+	flat-timing backend-checks eco-checks $(foreach level,$(LEVELS),check-floorplan-routed-$(level))
 
 cts-slice: $(BUILD)/mee_slice/4_cts.odb
 route-slice: $(BUILD)/mee_slice/6_final.odb
@@ -149,7 +149,18 @@ route-top: $(BUILD)/mee/6_final.odb
 gds-top: $(BUILD)/mee/6_final.gds
 final-images: $(BUILD)/mee_slice/6_final.png $(BUILD)/mee/6_final.png
 
-backend-checks: flat-timing $(foreach level,$(LEVELS),clock-report-$(level) vt-share-$(level) xcheck-$(level))
+# The floorplan and scan check on each routed level, where the spare flops' leaves exist
+define routed_floorplan_rules
+check-floorplan-routed-$(1): $(BUILD)/$(1)/6_final.def $(if $(filter mee,$(1)),$(SLICE_FINAL_VIEWS))
+	$(call stage_env,$(1)) BLOCK_DIR=$(SLICE_VIEW_DIR) DEF_FILE=$(BUILD)/$(1)/6_final.def $(PNR) -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(BUILD)/$(1)/reports/check_floorplan_6_final.log 2>&1; \
+	  status=$$$$?; grep -E '^(FAIL|[0-9]+ passed)' $(BUILD)/$(1)/reports/check_floorplan_6_final.log; \
+	  test $$$$status -eq 0
+endef
+$(foreach level,$(LEVELS),$(eval $(call routed_floorplan_rules,$(level))))
+
+backend-checks: flat-timing $(foreach level,$(LEVELS),clock-report-$(level) vt-share-$(level) xcheck-$(level) \
+	check-floorplan-routed-$(level))
 
 # The ECO revision's own checks, on its routed netlist
 eco-checks: flat-timing-mee_eco clock-report-mee_eco vt-share-mee_eco xcheck-mee_eco check-floorplan-mee_eco \

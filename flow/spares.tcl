@@ -215,6 +215,34 @@ foreach cell $placed_cells {
 }
 puts "spares: $added clusters added beside cells beyond [um $reach] um"
 
+# Repair buffers can land in free room where the first placement put nothing, so a point of
+# free room farther than the limit from every cluster gets one as well. The samples stand 2 um
+# apart on every fourth row, which the 2 um taken off the limit covers.
+set room_reach [dbu [expr {$spare_distance - 2.0}]]
+set filled 0
+set row_index 0
+foreach row $spare_rows {
+  lassign $row row_y row_x0 row_x1
+  if {[incr row_index] % 4 != 0} {
+    continue
+  }
+  for {set x $row_x0} {$x < $row_x1} {incr x [dbu 2.0]} {
+    set nearest ""
+    foreach site $sites {
+      set distance [expr {hypot([lindex $site 2] - $x, [lindex $site 3] - $row_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest eq "" || $nearest > $room_reach} {
+      set place [spare_find $x $row_y $cluster_width]
+      lappend sites [list extra [incr added] [expr {[lindex $place 0] + $cluster_width / 2}] [lindex $place 1]]
+      incr filled
+    }
+  }
+}
+puts "spares: $filled clusters added in free room beyond [um $room_reach] um"
+
 foreach site $sites {
   lassign $site column row x y
   set name [expr {$column eq "extra" ? [format "p%d_%d" [expr {round([um $x])}] [expr {round([um $y])}]] : "g${column}_$row"}]
