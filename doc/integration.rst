@@ -196,7 +196,7 @@ in the netlist or the DEF by that prefix.
   ``spare_g<column>_<row>_tie``. Each cluster holds one RVT INVx2, INVx4,
   BUFx2, BUFx4, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AOI22x1, AO22x1, XNOR2x1
   and SDFHx1. A slice has 40 clusters (every cell within 14 um of one), and
-  the top 30 (every cell within 41 um).
+  the top 44 (every cell within 58 um).
 - The bypass bank at the top: ``spare_bypass_region_<n>``,
   ``spare_bypass_compare_<n>``, ``spare_bypass_tap_<n>``,
   ``spare_bypass_wire_<n>`` and ``spare_bypass_flop_<n>``, with tie cells
@@ -208,8 +208,12 @@ in the netlist or the DEF by that prefix.
   no longer needs stays in place with its inputs tied, as a spare.
 - Spare flops (SDFHx1 in the clusters, SDFHx4 in the bank) are clocked by
   leaves of the ``core_clk`` tree and are on the scan chains, with D on the
-  tie net. Their QN drives the chain, so a spare flop used for logic stays
-  in its chain and shifts like any other flop.
+  tie net. A cluster's flop stands beside the register nearest the cluster
+  and shares that register's clock branch, which may be behind a clock gate,
+  so a change that needs a free-running clock moves its CLK to an ungated
+  leaf. The bank's flops are on ungated leaves. Their QN drives the chain, so
+  a spare flop used for logic stays in its chain and shifts like any other
+  flop.
 - Spares and their tie nets carry the layout database's dont-touch flag,
   which a change must clear on what it uses.
 

@@ -1217,7 +1217,9 @@ Spare cells
 Both levels carry spare cells, so that a fix found after the base layers are
 made can be wired in metal alone. A spare's instance name starts with
 ``spare_`` and names its site. Spares are placed by their own layout stage
-after scan insertion, fixed, and never resized or moved by later stages.
+after scan insertion (the clusters' flops and the bank's compare part by the
+placement stage), fixed and marked dont-touch, so no later stage resizes or
+moves them.
 They are not counted toward the planned sizes or the starting utilization.
 
 General spares stand in clusters of one RVT cell of each of these masters,
@@ -1226,20 +1228,31 @@ NOR2x1, AOI21x1, OAI21x1, AOI22x1, AO22x1, XNOR2x1 and one SDFHx1 scan flop,
 with a TIELOx1 of the cluster's own on every data input. Outputs stay open. A
 2:1 mux is built from an AO22 and an inverter, because the RVT library has
 no mux that the dont-use list allows. The scan flop is the scan stage's own
-master. It is clocked by ``core_clk`` from before the clock tree is built, so
-the tree gives it a leaf, holds D low and is stitched into the chains like
-every other flop. No clock gate is added for spare flops.
+master.
 
 The cluster count is 1% of the level's placed cells (release 1.0's count,
-without spares) over the 13 cells of a cluster, rounded up. The stage lays a
-lattice over the core, moves each point to the nearest free row room, merges
-points that meet and searches the lattice pitch until the count is met. Free
-room farther than three quarters of the distance limit from every cluster
-would get another cluster, and none needed one.
+without spares) over the 13 cells of a cluster, rounded up. A first placement
+by wire length shows where the cells gather. The stage lays a lattice over
+the core, moves each point to the nearest free row room, keeps it only where
+that placement put at least a tenth of the cells that an even spread would,
+merges points that meet, and searches the lattice pitch until the count is
+met. A placed cell farther than three quarters of the distance limit from
+every cluster gets a cluster beside it, and so does free room farther than
+the limit less 2 um, since repair buffers can land where the first placement
+put nothing.
 
-.. list-table:: General spares (layout stage ``2_6_spares``)
+A cluster's flop is placed after global placement, beside the register that
+stands nearest the cluster. It takes that register's clock net, gated or
+not, so the tree gives it a leaf, holds D on the cluster's tie and joins the
+scan chain right behind that register. No clock gate is added for spare
+flops. Flops fixed at the clusters' own sites each needed a leaf of their
+own, and the top's tree then had trunk wires of up to 153 um and clock slews
+of up to 99 ps at SS (record "Release 1.1: spare cells and the metal-only
+ECO").
+
+.. list-table:: General spares in the release 1.1 layouts
    :header-rows: 1
-   :widths: 16 16 16 16 18 18
+   :widths: 14 14 14 22 18 18
 
    * - level
      - clusters wanted
@@ -1250,18 +1263,19 @@ would get another cluster, and none needed one.
    * - slice
      - 37
      - 18.9 um
-     - 40, 520
+     - 40 (lattice), 520
      - 13.5 um
      - 40 um
    * - top
      - 28
-     - 54.5 um
-     - 30, 390
-     - 40.5 um
+     - 28.9 um
+     - 44 (34 lattice, 3 beside cells, 7 in free room), 572
+     - 58.0 um
      - 60 um
 
 At the top the cells stand only in the 3.5 um south strip and the north
-strip, since the slices fill the row between them.
+strip, since the slices fill the row between them, so the top's clusters come
+to 1.6% of its placed cells. A slice's spares are 1.1% of its cells.
 
 The top also holds a bank for the functional ECO (the tensor-table version
 bypass), so that the change can be made as a metal-only stepping of the base.
@@ -1284,9 +1298,10 @@ AND2x4 is an AND2x2 again in the change's netlist.
      - ties
      - masters and place
    * - region
-     - 286
-     - 18
-     - the cone part of the change (AO21, AO332, INV, AND4, AND5 and others),
+     - 302
+     - 19
+     - the cone part of the change (AO21, AO332, INV, AND4, AND5 and others)
+       and 16 BUFx4 for the bypass's four selects of about fifty loads each,
        spread evenly over the room that the floorplan kept beside the tensor
        table's read data
    * - compare
@@ -1302,7 +1317,9 @@ AND2x4 is an AND2x2 again in the change's netlist.
    * - wire
      - 24
      - 12
-     - BUFx2 and BUFx3 in pairs on the line from the compares to the region
+     - BUFx2 and BUFx3 in pairs on the runs from the compares to the region
+       and from the region to the three changed registers that stand over
+       40 um from it
    * - flop
      - 5
      - 5
