@@ -17,3 +17,10 @@ set_load 4 [all_outputs]
 
 # DERATES, BUDGETS AND EXCEPTIONS OF EVERY MODE
 source constraints/mee_slice_interface.sdc
+
+# OUTPUT BUDGET OF THE LAYOUT
+# Sign-off holds each output to the top's measured share of 0.64 ns (signoff/mee_slice.toml),
+# which leaves the slice less than the interface constraints' 650 ps. The layout takes the
+# measured share, so that placement and repair see it: one output whose register stood 50 um
+# from the north edge missed by 12 ps at sign-off while the flow read 44 ps to spare.
+set_output_delay {*}$core_reference -max 640 $slice_outputs

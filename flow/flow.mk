@@ -42,7 +42,8 @@ $(BUILD)/$(1)/2_6_spares.odb: $(BUILD)/$(1)/2_5_scan.odb flow/spares.tcl
 $(BUILD)/$(1)/3_1_stitch.odb: $(BUILD)/$(1)/2_6_spares.odb flow/stitch.tcl
 	$$(call run_stage,$(1),stitch)
 
-$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_1_stitch.odb flow/place.tcl $(PLACE_INPUTS_$(1))
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_1_stitch.odb flow/place.tcl constraints/$(1)_layout.sdc \
+		constraints/$(1)_interface.sdc $(PLACE_INPUTS_$(1))
 	$$(call run_stage,$(1),place)
 
 $(BUILD)/$(1)/3_place.def: $(BUILD)/$(1)/3_place.odb

@@ -25,12 +25,34 @@ spare_room_init
 
 # The stitch stage's order, into which the spare flops go; the result is the layout's chains.
 # The last flop of a chain is passed over, since port buffering replaced its output buffer.
+# Registers at the ports are passed over too: a spare flop beside one pushed it off its place
+# and cost a slice output 21 ps of its budget.
 set chains [read_chains $build_dir/reports/scan_chains_stitch.txt]
 set tails [chain_tails $chains]
+proc reaches_port {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      foreach other [$inst getITerms] {
+        if {[$other getNet] ne "NULL" && [$other getNet] ne $net && [llength [[$other getNet] getBTerms]] > 0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
 set registers {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]
-      && ![dict exists $tails [$inst getName]] && [clock_source [$inst findITerm CLK]] eq "core_clk"} {
+      && ![dict exists $tails [$inst getName]] && [clock_source [$inst findITerm CLK]] eq "core_clk"
+      && ![reaches_port [[$inst findITerm QN] getNet]] && ![reaches_port [[$inst findITerm D] getNet]]} {
     lappend registers $inst
   }
 }

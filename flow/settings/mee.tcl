@@ -66,3 +66,6 @@ set bank_wire {
 set bank_tap {BUFx2_ASAP7_75t_R 8 BUFx2_ASAP7_75t_L 8}
 set bank_flops {SDFHx4_ASAP7_75t_R 5}
 set bank_tie_fanout 16                   ;# spare cells on one tie cell
+
+# ROUTING
+set route_setup_margin 25                ;# ps of setup that the route stage repairs to

@@ -30,3 +30,6 @@ set place_density 0.65
 set spare_distance 40.0                  ;# um from any cell to its nearest cluster
 set spare_share 0.01                     ;# of the placed cells
 set placed_cells_estimate 47601          ;# placed cells of release 1.0, without spares
+
+# ROUTING
+set route_setup_margin 25                ;# ps of setup that the route stage repairs to
