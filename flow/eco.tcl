@@ -538,6 +538,58 @@ repair_design
 repair_timing -setup -sequence "sizeup,swap,vt_swap"
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_touch [get_cells $base_cells]
+
+# SPARES FOR THE REPAIR BUFFERS
+# Each buffer that repair added hands its nets to the nearest free spare buffer of the base within
+# 20 um, and goes: the base's spares are there for such buffers, and each one taken is a cell
+# that the change does not add.
+set free_buffers {}
+foreach inst [$block getInsts] {
+  if {[is_spare $inst] && [string match BUFx* [[$inst getMaster] getName]]
+      && [[$inst findITerm Y] getNet] eq "NULL"} {
+    lappend free_buffers $inst
+  }
+}
+set taken 0
+foreach inst [added_cells] {
+  if {![string match BUFx* [[$inst getMaster] getName]] || [string match eco_cell_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set nearest_distance [dbu 20.0]
+  foreach spare $free_buffers {
+    set spare_box [$spare getBBox]
+    set distance [expr {abs(([$spare_box xMin] + [$spare_box xMax]) / 2 - $x) + abs(([$spare_box yMin] + [$spare_box yMax]) / 2 - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $spare
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set tie [[$nearest findITerm A] getNet]
+  $nearest setDoNotTouch 0
+  if {$tie ne "NULL"} {
+    $tie setDoNotTouch 0
+    [$nearest findITerm A] disconnect
+    $tie setDoNotTouch 1
+  }
+  odb::dbInst_destroy $inst
+  [$nearest findITerm A] connect $input
+  [$nearest findITerm Y] connect $output
+  touch $input
+  touch $output
+  touch $tie
+  set free_buffers [lsearch -all -inline -not -exact $free_buffers $nearest]
+  incr taken
+}
+puts "eco: $taken repair buffers moved onto spare buffers"
 legalize_added
 route_touched eco_route
 
