@@ -1371,13 +1371,43 @@ notes.
      - 2
      - 5.0 mW
 
-Cell power for the analysis comes from the workload's switching activity.
-In the release run (record "Release 1.0 run") a slice draws 44.3 mW on its
-own testbench's workload and drops 0.85% on VDD and 0.81% on VSS; the top
-draws 205.8 mW with its slices and drops 1.36% and 1.53% at the assumed bumps
-of the integration notes, 2.34% per rail at most together. The figures rest
-on the typical-only SRAM views and the specification's macro powers, so they
-are estimates.
+Sign-off's power analysis takes each macro's own power from its Liberty view, with the switching
+of its pins in the workload, and adds the macro power of the table above to it. A 32x46 macro
+thus counts about 2.9 mW from its view and 0.4 mW more, so the drop analysis draws more current
+than the table alone, which is on the safe side. Cell power comes from the workload's switching
+activity, and the top counts each slice at its own run's power.
+
+.. list-table:: Power by group in mW, leakage counted in each group (slice: release 1.1 run, top: release 1.0 run)
+   :header-rows: 1
+   :widths: 16 12 12 14 12 12 10
+
+   * - level
+     - clock
+     - sequential
+     - combinational
+     - macros
+     - leakage
+     - total
+   * - slice
+     - 2.22
+     - 5.53
+     - 9.42
+     - 27.28
+     - 1.11
+     - 44.45
+   * - top (release 1.0)
+     - 2.53
+     - 3.52
+     - 3.30
+     - 196.41
+     - 0.54
+     - 205.76
+
+In a slice the worst drop stands at a macro's supply pins: 0.85% (VDD) at a round-key macro,
+where no standard cell drops more than 0.31%. The top's macros are its four slices (each counted
+at its own run's power) and its four SRAMs, which drew 196.4 of its 205.8 mW in release 1.0,
+where its drop was 1.53%. The figures rest on the typical-only SRAM views and
+on the assumed bump map of the integration notes, so they are estimates.
 
 Sizes and margins
 =================

@@ -226,3 +226,39 @@ it in a whole run with ``--record``, and later runs are held within 2% of it.
      - 0
      - 0
      - 5,354
+   * - `2026-12-27-release-1.1.rst <2026-12-27-release-1.1.rst>`_
+     - mee_slice
+     - sign-off with spares, SIGNOFF PASS, and release run, SIGNOFF PASS
+     - +24.7
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 8,103
+   * - `2026-12-27-release-1.1.rst <2026-12-27-release-1.1.rst>`_
+     - mee
+     - base with spares; sign-off run not ended at the record (timing checks passed)
+     - +62.5
+     - 0
+     - +13.1
+     - -
+     - -
+     - -
+   * - `2026-12-27-release-1.1.rst <2026-12-27-release-1.1.rst>`_
+     - mee_eco
+     - all-layer ECO on base 1.1 (287 cells); sign-off run not ended at the record
+     - +46.1 (stage)
+     - 0
+     - +10.8 (stage)
+     - -
+     - -
+     - -
+   * - `2026-12-27-release-1.1.rst <2026-12-27-release-1.1.rst>`_
+     - mee_eco_metal
+     - metal-only ECO on base 1.1, stage only; misses setup
+     - -32.1 (stage)
+     - -32.1
+     - +10.9 (stage)
+     - -
+     - -
+     - -

@@ -37,15 +37,15 @@ mee_eco,wire_length_um,768002
 mee_slice,bench_ks_ready_cycles,25
 mee_slice,bench_pad_result_cycles,29
 mee_slice,bench_slice_cycles_per_line,16.67
-mee_slice,cell_area_um2,8025.21
+mee_slice,cell_area_um2,8102.78
 mee_slice,core_area_um2,15092
 mee_slice,die_area_um2,15627.4
 mee_slice,excepted_endpoints,0
 mee_slice,exceptions,4
-mee_slice,hold_slack_ns,0.009205
+mee_slice,hold_slack_ns,0.007212
 mee_slice,period_ns,1
-mee_slice,power_mw,44.2607
-mee_slice,setup_slack_ns,0.019755
+mee_slice,power_mw,44.4483
+mee_slice,setup_slack_ns,0.024697
 mee_slice,synth_cells,39946
-mee_slice,timed_endpoints,45584
-mee_slice,wire_length_um,314465
+mee_slice,timed_endpoints,45664
+mee_slice,wire_length_um,316224
