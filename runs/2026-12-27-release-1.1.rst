@@ -57,6 +57,18 @@ On release 1.0's routed top, which has no spares, the same check fails six items
    FAIL spares:bank: 56 masters short in the bypass bank region AND2x2_ASAP7_75t_R 0 of 3
    63 passed, 6 failed
 
+.. image:: 2026-12-27-release-1.1-mee-units.png
+   :width: 700
+
+The base top of this build (``make pictures``), spare cells in black: the clusters over the north
+and south strips and the bypass bank's region part beside TT1.
+
+.. image:: 2026-12-27-release-1.1-mee_eco_metal-units.png
+   :width: 700
+
+The metal-only layout of this build, with the 300 spares that the change uses (293 of its cells
+and their tie cells' loads) in magenta; everything else is the base, cell for cell.
+
 Cause and fix: the top's clock tree
 -----------------------------------
 
