@@ -66,8 +66,9 @@ and south strips and the bypass bank's region part beside TT1.
 .. image:: 2026-12-27-release-1.1-mee_eco_metal-units.png
    :width: 700
 
-The metal-only layout of this build, with the 300 spares that the change uses (293 of its cells
-and their tie cells' loads) in magenta; everything else is the base, cell for cell.
+The metal-only layout of this build, with 300 spares in use in magenta (the 293 that the change
+maps onto, and tie cells that now also hold the inputs of parked base gates); everything else
+is the base, cell for cell.
 
 Cause and fix: the top's clock tree
 -----------------------------------
