@@ -1377,7 +1377,7 @@ thus counts about 2.9 mW from its view and 0.4 mW more, so the drop analysis dra
 than the table alone, which is on the safe side. Cell power comes from the workload's switching
 activity, and the top counts each slice at its own run's power.
 
-.. list-table:: Power by group in mW, leakage counted in each group (slice: release 1.1 run, top: release 1.0 run)
+.. list-table:: Power by group in the release 1.1 run, mW, leakage counted in each group
    :header-rows: 1
    :widths: 16 12 12 14 12 12 10
 
@@ -1395,18 +1395,19 @@ activity, and the top counts each slice at its own run's power.
      - 27.28
      - 1.11
      - 44.45
-   * - top (release 1.0)
-     - 2.53
-     - 3.52
-     - 3.30
-     - 196.41
-     - 0.54
-     - 205.76
+   * - top
+     - 2.54
+     - 3.56
+     - 3.32
+     - 197.16
+     - 0.55
+     - 206.57
 
 In a slice the worst drop stands at a macro's supply pins: 0.85% (VDD) at a round-key macro,
 where no standard cell drops more than 0.31%. The top's macros are its four slices (each counted
-at its own run's power) and its four SRAMs, which drew 196.4 of its 205.8 mW in release 1.0,
-where its drop was 1.53%. The figures rest on the typical-only SRAM views and
+at its own run's 44.45 mW) and its four SRAMs (19.4 mW), and its worst drop stands at a slice's
+pins too: 1.54% on VSS and 1.36% on VDD, where no standard cell of the top drops more than 1.21%
+and 0.79%. The figures rest on the typical-only SRAM views and
 on the assumed bump map of the integration notes, so they are estimates.
 
 Sizes and margins
@@ -1468,7 +1469,10 @@ accept 3. Its estimate before the RTL was 35,700 cells, and the top's 14,500,
      -
 
 The figures come from the release run (record "Release 1.0 run of both
-revisions"). The placed counts add taps, port buffers, the clock tree and the
+revisions"). Release 1.1 adds spare cells and counts 48,491 placed cells a
+slice (47,971 without spares) and 37,230 at the top (36,145 without spares),
+231,194 in all (227,029 without spares), with the same synthesized counts
+(record "Release 1.1: spare cells and the metal-only ECO"). The placed counts add taps, port buffers, the clock tree and the
 buffers of placement, hold and slew repair. The ECO's synthesized count is
 that of the changed RTL, whose layout adds 295 cells to the base's routed top
 and removes 18. The

@@ -23,8 +23,8 @@ The release ran in parts from one build folder, as it was changed on the way:
    targets held as made (``make -o signoff-slice -o signoff-top -o signoff-eco``).
 4. ``signoff run --release`` of ``mee_slice`` from 02:46, beside them.
 
-The release runs of ``mee`` and ``mee_eco`` need their sign-off runs' records first, and did not
-fit in the session.
+``mee`` gave SIGNOFF PASS at 04:08. The release runs of ``mee`` and ``mee_eco`` need their
+sign-off runs' records first, and did not fit in the session.
 
 Spare cells
 -----------
@@ -226,7 +226,9 @@ Sign-off
        20 of 20, IR drop 0.85%
    * - ``mee``
      - ``--record``
-     - not ended when this record was written; passed so far: lock, size, structure, design, lvs, equiv, crossings, rtl, placement, bench (16 of 16), coverage, grid, gatesim, parasitics, electrical, slack (setup +62.5 ps at SS, hold +13.1 ps at FF), corners and power
+     - SIGNOFF PASS, 29 passed. Setup +62.5 ps at SS, hold +13.1 ps at FF, 37,230 placed cells,
+       21,607 synthesized, 181,180 at all levels, mutants 27 of 30 and 16 of 20, lines 100% and
+       branches 99.7%, bench 4.39 cycles a line, IR drop 1.36% (VDD) and 1.54% (VSS)
    * - ``mee_eco``
      - ``--record``
      - not ended when this record was written; passed so far: lock, size, structure, design, frozen (6 of 6), lvs, crossings, equiv, rtl and placement
@@ -255,7 +257,10 @@ Sign-off's power adds the specification's macro powers (``macro_mw``) to each ma
 power, so a slice's eight macros count 27.28 mW of its 44.45, and its cells 17.17 mW. The worst
 drop of the slice stands at a round-key macro's supply pins (0.85% on VDD, 0.81% on VSS); no
 standard cell drops more than 0.31% (from the analysis's ``VDD.voltage.csv`` and
-``VSS.voltage.csv``).
+``VSS.voltage.csv``). At the top the macros (four slices at their own run's 44.45 mW and four
+SRAMs at 19.4 mW) draw 197.2 of 206.6 mW, and the worst drop stands at a slice's pins (1.54% on
+VSS at ``u_slice2``, 1.36% on VDD at ``u_slice3``), where the worst standard cell sees 1.21%
+and 0.79%.
 
 .. list-table:: Power by group, mW (leakage is part of each group)
    :header-rows: 1
@@ -289,13 +294,13 @@ standard cell drops more than 0.31% (from the analysis's ``VDD.voltage.csv`` and
      - 196.41
      - 0.54
      - 205.76
-   * - top 1.1
-     - the sign-off run had not ended
-     -
-     -
-     -
-     -
-     - 
+   * - top 1.1 (slices as macros)
+     - 2.54
+     - 3.56
+     - 3.32
+     - 197.16
+     - 0.55
+     - 206.57
 
 Before and after
 ----------------
@@ -315,7 +320,15 @@ Before and after
    * - top setup, hold
      - +66.7, +12.7 ps
      - +62.5, +13.1 ps
-     - 1.1 from the sign-off run's timing reports
+     - sign-off
+   * - top power, drop (VSS)
+     - 205.76 mW, 1.53%
+     - 206.57 mW, 1.54%
+     - sign-off
+   * - top mutants
+     - 26 of 30, 16 of 20
+     - 27 of 30, 16 of 20
+     - sign-off
    * - flat setup, hold over the hierarchy
      - +14.7, +9.9 ps
      - +26.0, +9.8 ps
@@ -350,14 +363,14 @@ Before and after
      - floorplan check on the placed DEF
    * - run time
      - 4.3 h for the whole release
-     - slice sign-off 27 min; top and ECO runs side by side from 02:30
+     - slice sign-off 27 min, its release run 48 min; top sign-off 98 min beside the ECO's
      - 
 
 Other findings
 --------------
 
 - Top testbench: the controller run now sends its runs of one slice's lines again with R valid
-  in six cycles of every eight, which catches the keystream wait-count mutant (27 of 30 and 16 of 20 in a run of the top's lock, design, bench, coverage and mutants checks on the same bench, in 31 minutes on a loaded machine). The
+  in six cycles of every eight, which catches the keystream wait-count mutant (27 of 30 and 16 of 20 in this sign-off run). The
   three that survive change no port (``tb/README.rst``, "Mutants that no run catches").
 - CI on an otherwise idle machine (a clean clone of 2bcac9f, empty HOME) took 24.6 minutes:
   the top's checks 24:34, the ECO's bench 21:16, the slice's checks 13:56 and the slice's flow
@@ -368,8 +381,8 @@ Not run or open
 ---------------
 
 - The metal-only revision misses setup by 32.1 ps on one path (above) and is not signed off.
-- The sign-off runs of ``mee`` and ``mee_eco`` had not ended when this record was written;
-  their release runs were not run.
+- The sign-off run of ``mee_eco`` had not ended when this record was written, and the release
+  runs of ``mee`` and ``mee_eco`` were not run.
 - Gate-level simulation, DRC and the power and drop analysis of the metal-only layout were not
   run; it had the stage's own timing and the GDS comparison only.
 - 15 of the bank's 16 tap buffers went to one attempt of the metal-only stage on the development

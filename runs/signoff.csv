@@ -3,19 +3,19 @@ mee,bench_cycles_per_line,4.39
 mee,bench_cycles_per_line_with_opens,4.291
 mee,bench_read_beat_to_plaintext_cycles,6
 mee,bench_request_to_keystream_cycles,28
-mee,cell_area_um2,5324.19
+mee,cell_area_um2,5486.32
 mee,core_area_um2,113768
 mee,die_area_um2,115365
 mee,excepted_endpoints,3434
 mee,exceptions,10
-mee,hold_slack_ns,0.012663
+mee,hold_slack_ns,0.013054
 mee,max_delays_ns,4
 mee,period_ns,1
-mee,power_mw,205.765
-mee,setup_slack_ns,0.066687
+mee,power_mw,206.572
+mee,setup_slack_ns,0.06253
 mee,synth_cells,21607
-mee,timed_endpoints,31888
-mee,wire_length_um,757583
+mee,timed_endpoints,31986
+mee,wire_length_um,737325
 mee_eco,bench_cycles_per_line,4.39
 mee_eco,bench_cycles_per_line_with_opens,4.291
 mee_eco,bench_read_beat_to_plaintext_cycles,6
