@@ -1471,7 +1471,7 @@ accept 3. Its estimate before the RTL was 35,700 cells, and the top's 14,500,
 The figures come from the release run (record "Release 1.0 run of both
 revisions"). Release 1.1 adds spare cells and counts 48,491 placed cells a
 slice (47,971 without spares) and 37,230 at the top (36,145 without spares),
-231,194 in all (227,029 without spares), with the same synthesized counts
+231,194 in all (228,029 without spares), with the same synthesized counts
 (record "Release 1.1: spare cells and the metal-only ECO"). The placed counts add taps, port buffers, the clock tree and the
 buffers of placement, hold and slew repair. The ECO's synthesized count is
 that of the changed RTL, whose layout adds 295 cells to the base's routed top
