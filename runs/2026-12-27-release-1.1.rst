@@ -23,8 +23,8 @@ The release ran in parts from one build folder, as it was changed on the way:
    targets held as made (``make -o signoff-slice -o signoff-top -o signoff-eco``).
 4. ``signoff run --release`` of ``mee_slice`` from 02:46, beside them.
 
-``mee`` gave SIGNOFF PASS at 04:08. The release runs of ``mee`` and ``mee_eco`` need their
-sign-off runs' records first, and did not fit in the session.
+``mee`` gave SIGNOFF PASS at 04:08 and ``mee_eco`` at 04:47. The release run of ``mee``
+started at 04:09, once its record stood; the ECO's release run was not started.
 
 Spare cells
 -----------
@@ -231,7 +231,10 @@ Sign-off
        branches 99.7%, bench 4.39 cycles a line, IR drop 1.36% (VDD) and 1.54% (VSS)
    * - ``mee_eco``
      - ``--record``
-     - not ended when this record was written; passed so far: lock, size, structure, design, frozen (6 of 6), lvs, crossings, equiv, rtl and placement
+     - SIGNOFF PASS, 30 passed. Setup +54.7 ps at SS, hold +13.1 ps at FF; frozen with
+       ``clock_tree``, ``placement``, ``pins``, ``pin_order`` and ``outline``: 287 cells added,
+       0 moved, 17 removed, 736 nets rerouted (goal at most 300); 37,500 placed cells, mutants 27
+       of 30 and 16 of 20, IR drop 1.54%
 
 The project's own checks all passed in the same build (one make, exit 0):
 
@@ -345,10 +348,14 @@ Before and after
      - 36,341
      - 37,230 (36,145)
      -
+   * - ECO setup, hold
+     - +26.7, +12.7 ps
+     - +54.7, +13.1 ps
+     - sign-off
    * - ECO cells added, moved
      - 295, 0
      - 287, 0
-     - 1.1 from the stage log
+     - sign-off
    * - spares: slice, top
      - none
      - 520; 1,085 (572 in clusters, 513 in the bank)
@@ -363,7 +370,8 @@ Before and after
      - floorplan check on the placed DEF
    * - run time
      - 4.3 h for the whole release
-     - slice sign-off 27 min, its release run 48 min; top sign-off 98 min beside the ECO's
+     - slice sign-off 27 min, its release run 48 min; top sign-off 98 min and ECO sign-off 137
+       min side by side
      - 
 
 Other findings
@@ -381,8 +389,8 @@ Not run or open
 ---------------
 
 - The metal-only revision misses setup by 32.1 ps on one path (above) and is not signed off.
-- The sign-off run of ``mee_eco`` had not ended when this record was written, and the release
-  runs of ``mee`` and ``mee_eco`` were not run.
+- The release run of ``mee`` had not ended when this record was written, and that of
+  ``mee_eco`` was not started, so release 1.1 has passed the release bars only at the slice.
 - Gate-level simulation, DRC and the power and drop analysis of the metal-only layout were not
   run; it had the stage's own timing and the GDS comparison only.
 - 15 of the bank's 16 tap buffers went to one attempt of the metal-only stage on the development

@@ -246,10 +246,10 @@ it in a whole run with ``--record``, and later runs are held within 2% of it.
      - -
    * - `2026-12-27-release-1.1.rst <2026-12-27-release-1.1.rst>`_
      - mee_eco
-     - all-layer ECO on base 1.1 (287 cells); sign-off run not ended at the record
-     - +46.1 (stage)
+     - all-layer ECO on base 1.1 (287 cells), sign-off SIGNOFF PASS
+     - +54.7
      - 0
-     - +10.8 (stage)
+     - +13.1
      - -
      - -
      - -

@@ -20,20 +20,20 @@ mee_eco,bench_cycles_per_line,4.39
 mee_eco,bench_cycles_per_line_with_opens,4.291
 mee_eco,bench_read_beat_to_plaintext_cycles,6
 mee_eco,bench_request_to_keystream_cycles,28
-mee_eco,cell_area_um2,5353.95
+mee_eco,cell_area_um2,5515.23
 mee_eco,core_area_um2,113768
 mee_eco,die_area_um2,115365
-mee_eco,eco_cells_added_or_moved,295
+mee_eco,eco_cells_added_or_moved,287
 mee_eco,excepted_endpoints,3434
 mee_eco,exceptions,10
-mee_eco,hold_slack_ns,0.012663
+mee_eco,hold_slack_ns,0.013053
 mee_eco,max_delays_ns,4
 mee_eco,period_ns,1
-mee_eco,power_mw,205.802
-mee_eco,setup_slack_ns,0.026653
+mee_eco,power_mw,206.606
+mee_eco,setup_slack_ns,0.054726
 mee_eco,synth_cells,21842
-mee_eco,timed_endpoints,31904
-mee_eco,wire_length_um,768002
+mee_eco,timed_endpoints,32002
+mee_eco,wire_length_um,749349
 mee_slice,bench_ks_ready_cycles,25
 mee_slice,bench_pad_result_cycles,29
 mee_slice,bench_slice_cycles_per_line,16.67
