@@ -24,7 +24,8 @@ The release ran in parts from one build folder, as it was changed on the way:
 4. ``signoff run --release`` of ``mee_slice`` from 02:46, beside them.
 
 ``mee`` gave SIGNOFF PASS at 04:08 and ``mee_eco`` at 04:47. The release run of ``mee``
-started at 04:09, once its record stood; the ECO's release run was not started.
+started at 04:09, once its record stood, and was stopped unfinished at 04:49 with ten checks
+passed; the ECO's release run was not started.
 
 Spare cells
 -----------
@@ -389,8 +390,8 @@ Not run or open
 ---------------
 
 - The metal-only revision misses setup by 32.1 ps on one path (above) and is not signed off.
-- The release run of ``mee`` had not ended when this record was written, and that of
-  ``mee_eco`` was not started, so release 1.1 has passed the release bars only at the slice.
+- The release run of ``mee`` was stopped unfinished, and that of ``mee_eco`` was not started,
+  so release 1.1 has passed the release bars only at the slice.
 - Gate-level simulation, DRC and the power and drop analysis of the metal-only layout were not
   run; it had the stage's own timing and the GDS comparison only.
 - 15 of the bank's 16 tap buffers went to one attempt of the metal-only stage on the development
