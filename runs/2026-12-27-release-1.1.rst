@@ -383,8 +383,9 @@ Other findings
   three that survive change no port (``tb/README.rst``, "Mutants that no run catches").
 - CI on an otherwise idle machine (a clean clone of 2bcac9f, empty HOME) took 24.6 minutes:
   the top's checks 24:34, the ECO's bench 21:16, the slice's checks 13:56 and the slice's flow
-  4:28. A 3-second layout stage ran beside it. The aim is 20 minutes, so ``ci_time`` stays
-  pending.
+  4:28. A 3-second layout stage ran beside it. A clean clone of 8f38a05, the release tree with
+  this record, passed in 32.1 minutes the same way (top 32:03, ECO 28:11, slice 17:38, flow
+  5:27). The aim is 20 minutes, so ``ci_time`` stays pending.
 
 Not run or open
 ---------------
