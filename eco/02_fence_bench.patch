@@ -105,7 +105,7 @@
        fail($sformatf("%s: noc_bresp %0d, expected %0d", t.describe(), noc_bresp, t.resp));
      if (t.forward && !t.mc_b_seen)
        fail($sformatf("%s: B before the controller's B", t.describe()));
-@@ -2480,6 +2501,399 @@
+@@ -2482,6 +2503,399 @@
      expect_outcome(p, 0, "second write pass");
    endtask
  
@@ -505,25 +505,24 @@
    // CONTROLLER BEHAVIOUR
  
    task automatic test_controller();
-@@ -3219,8 +3633,16 @@
-     case (test_name)
-       "workload":   test_workload();
-       "latency":    test_latency();
--      "passes":     test_passes();
--      "ordering":   test_ordering();
-+      "passes":     begin
-+                      test_passes();
-+                      if ($test$plusargs("update_race"))
-+                        test_update_race();
-+                    end
-+      "ordering":   begin
-+                      test_ordering();
-+                      if ($test$plusargs("no_fence"))
-+                        test_fence();
-+                    end
-       "controller": test_controller();
-       "malformed":  test_malformed();
-       "keys":       test_keys();
+@@ -3264,6 +3678,8 @@
+     wait (test_started);
+     if (test_name == "passes") begin
+       test_passes();
++      if ($test$plusargs("update_race"))
++        test_update_race();
+       test_ended = 1;
+     end
+   end
+@@ -3272,6 +3688,8 @@
+     wait (test_started);
+     if (test_name == "ordering") begin
+       test_ordering();
++      if ($test$plusargs("no_fence"))
++        test_fence();
+       test_ended = 1;
+     end
+   end
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -89,6 +89,16 @@

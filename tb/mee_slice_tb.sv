@@ -1435,6 +1435,8 @@ module mee_slice_tb;
 
   // MAIN SEQUENCE
   string test = "";
+  bit    test_started = 1'b0;
+  bit    test_ended = 1'b0;
   int    seed = 1;
   int    random_lines = 4000;
 
@@ -1476,19 +1478,13 @@ module mee_slice_tb;
     install_keys(0);
     request_hash_keys();
 
-    case (test)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "writes":       test_writes();
-      "interleave":   test_interleave();
-      "flood":        test_flood();
-      "hash_busy":    test_hash_busy();
-      "packing":      test_packing();
-      "reset":        test_reset();
-      "scan_capture": scan_capture();
-      "random":       test_random();
-      default:        fail($sformatf("unknown test '%s'", test));
-    endcase
+    if (test inside {"workload", "latency", "writes", "interleave", "flood", "hash_busy", "packing",
+                     "reset", "scan_capture", "random"}) begin
+      test_started = 1'b1;
+      wait (test_ended);
+    end else begin
+      fail($sformatf("unknown test '%s'", test));
+    end
 
     traffic_on = 1'b0;
     $display("beats checked %0d, results checked %0d, lines counted only %0d, read lines with an error beat %0d",
@@ -1502,6 +1498,90 @@ module mee_slice_tb;
       $display("BENCH PASS");
     end
     $finish;
+  end
+
+  // Each test runs in a process of its own, started once the steps that every run takes are
+  // done. With every test in one process, each shared step was written out again at every call
+  // into one function of the compiled bench, which took most of a bench build to compile.
+
+  initial begin
+    wait (test_started);
+    if (test == "workload") begin
+      test_workload();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "latency") begin
+      test_latency();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "writes") begin
+      test_writes();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "interleave") begin
+      test_interleave();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "flood") begin
+      test_flood();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "hash_busy") begin
+      test_hash_busy();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "packing") begin
+      test_packing();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "reset") begin
+      test_reset();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "scan_capture") begin
+      scan_capture();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "random") begin
+      test_random();
+      test_ended = 1'b1;
+    end
   end
 
 endmodule

@@ -3219,6 +3219,12 @@ module mee_tb;
   endtask
 
   // RUN
+  // Each test runs in a process of its own, started once the checks that every run makes are
+  // done. With every test in one process, each shared step was written out again at every call
+  // into one function of the compiled bench, which took most of a bench build to compile.
+
+  bit test_started = 0;
+  bit test_ended = 0;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -3228,22 +3234,110 @@ module mee_tb;
     rng_noc  = new(64'(seed) * 3 + 2);
     rng_mc   = new(64'(seed) * 3 + 3);
     check_cryptography();
-    case (test_name)
-      "workload":   test_workload();
-      "latency":    test_latency();
-      "passes":     test_passes();
-      "ordering":   test_ordering();
-      "controller": test_controller();
-      "malformed":  test_malformed();
-      "keys":       test_keys();
-      "poison":     test_poison();
-      "reset_core": test_reset_core();
-      "reset_key":  test_reset_key();
-      "reset_both": test_reset_both();
-      "random":     test_random();
-      default:      fail($sformatf("no test named %s", test_name));
-    endcase
+    if (test_name inside {"workload", "latency", "passes", "ordering", "controller", "malformed",
+                          "keys", "poison", "reset_core", "reset_key", "reset_both", "random"}) begin
+      test_started = 1;
+      wait (test_ended);
+    end else begin
+      fail($sformatf("no test named %s", test_name));
+    end
     finish_run();
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "latency") begin
+      test_latency();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "passes") begin
+      test_passes();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ordering") begin
+      test_ordering();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "controller") begin
+      test_controller();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "malformed") begin
+      test_malformed();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "keys") begin
+      test_keys();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "poison") begin
+      test_poison();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_key") begin
+      test_reset_key();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_both") begin
+      test_reset_both();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "random") begin
+      test_random();
+      test_ended = 1;
+    end
   end
 
 endmodule
