@@ -6,8 +6,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LEVELS := mee_slice mee
 
-.PHONY: eco-bench-on-base check-floorplan-mee_eco scan-shift-mee_eco eco-frozen eco-frozen-check eco-metal pictures eco-sources eco-layout all rtl-lint model vectors-check model-test synth-slice synth-top equiv-slice equiv-top \
-	signoff-early signoff signoff-slice signoff-top signoff-eco release release-slice release-top \
+.PHONY: eco-bench-on-base eco-frozen eco-frozen-check eco-metal-frozen eco-metal-frozen-check eco-metal pictures eco-sources eco-layout all rtl-lint model vectors-check model-test synth-slice synth-top equiv-slice equiv-top \
+	signoff-early signoff signoff-slice signoff-top signoff-eco signoff-eco-metal release release-slice release-top \
 	release-eco ci ci-signoff ci-signoff-top ci-signoff-slice \
 	ci-signoff-eco ci-flow test FORCE
 .DELETE_ON_ERROR:
@@ -193,9 +193,7 @@ eco-layout: $(BUILD)/mee_eco/6_final.gds
 
 # METAL-ONLY ECO
 # The same change made with the base's spare cells alone, so that only wires and vias differ from
-# the base. On the final base it misses setup on one path (record "Release 1.1: spare cells and
-# the metal-only ECO"), so the ECO revision comes from the stage above, and this one is built in
-# a folder of its own.
+# the base, built in a folder of its own and signed off under signoff/mee_eco_metal.toml.
 $(eval $(call stamp_rule,$(BUILD)/mee_eco_metal/eco.sha256,$(BUILD)/mee_eco/eco_patch.tcl $(BUILD)/mee/6_final.def \
 	$(BUILD)/mee/reports/scan_chains.txt flow/eco_metal.tcl flow/backend.tcl flow/common.tcl flow/settings/mee.tcl \
 	constraints/mee_layout.sdc constraints/mee_interface.sdc $(SLICE_FINAL_VIEWS),$(TOOL_VERSIONS)))
@@ -214,21 +212,26 @@ eco-metal: $(BUILD)/mee/6_final.gds $(BUILD)/mee_eco_metal/6_final.gds scripts/g
 	  $(BUILD)/mee/6_final.gds $(BUILD)/mee_eco_metal/6_final.gds > $(BUILD)/mee_eco_metal/reports/gds_layers.txt; \
 	  status=$$?; cat $(BUILD)/mee_eco_metal/reports/gds_layers.txt; exit $$status
 
-# Floorplan and scan checks of the routed ECO: its chains, with the new registers in them, are
-# traced on the layout and shifted in simulation of its netlist. The ECO region is where the
-# bypass bank's region part stands.
-check-floorplan-mee_eco: $(BUILD)/mee_eco/6_final.def $(BUILD)/mee/6_final.def
-	$(call stage_env,mee_eco) DEF_FILE=$(BUILD)/mee_eco/6_final.def \
-	  ECO_REVISION=1 SPARES_IN_USE=1 $(PNR) -no_splash -exit \
-	  scripts/check_floorplan.tcl > $(BUILD)/mee_eco/reports/check_floorplan_6_final.log 2>&1; \
-	  status=$$?; grep -E '^(FAIL|[0-9]+ passed)' $(BUILD)/mee_eco/reports/check_floorplan_6_final.log; \
-	  test $$status -eq 0
+# Floorplan and scan checks of each routed ECO revision: its chains, with the new registers in
+# them, are traced on the layout and shifted in simulation of its netlist. The ECO region is where
+# the bypass bank's region part stands.
+define eco_revision_rules
+check-floorplan-$(1): $(BUILD)/$(1)/6_final.def $(BUILD)/mee/6_final.def
+	$$(call stage_env,$(1)) DEF_FILE=$(BUILD)/$(1)/6_final.def BANK_PLAN=$(BUILD)/mee/bank_plan.tcl \
+	  ECO_REVISION=1 SPARES_IN_USE=1 $$(PNR) -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(BUILD)/$(1)/reports/check_floorplan_6_final.log 2>&1; \
+	  status=$$$$?; grep -E '^(FAIL|[0-9]+ passed)' $(BUILD)/$(1)/reports/check_floorplan_6_final.log; \
+	  test $$$$status -eq 0
 
-scan-shift-mee_eco: $(BUILD)/mee_eco/6_final.v $(BUILD)/mee_slice/3_place.v
-	python3 scripts/scan_shift.py --level mee --netlist $(BUILD)/mee_eco/6_final.v \
-	  --chains $(BUILD)/mee_eco/reports/scan_chains.txt $(SCAN_BLOCK_mee) --platform $(PLATFORM_DIR) \
-	  --macro-models $(SCAN_MODELS_mee) --out $(BUILD)/mee_eco/scan_shift
-	$(call simulate_file_list,$(BUILD)/mee_eco/scan_shift,files.f,scan_shift_tb)
+scan-shift-$(1): $(BUILD)/$(1)/6_final.v $(BUILD)/mee_slice/3_place.v
+	python3 scripts/scan_shift.py --level mee --netlist $(BUILD)/$(1)/6_final.v \
+	  --chains $(BUILD)/$(1)/reports/scan_chains.txt $$(SCAN_BLOCK_mee) --platform $$(PLATFORM_DIR) \
+	  --macro-models $$(SCAN_MODELS_mee) --out $(BUILD)/$(1)/scan_shift
+	$$(call simulate_file_list,$(BUILD)/$(1)/scan_shift,files.f,scan_shift_tb)
+
+.PHONY: check-floorplan-$(1) scan-shift-$(1)
+endef
+$(foreach revision,mee_eco mee_eco_metal,$(eval $(call eco_revision_rules,$(revision))))
 
 # SIGN-OFF
 # Early runs hold each level's constraints to its limits before routing: the slice on its
@@ -257,6 +260,10 @@ signoff-top: signoff-slice $(BUILD)/mee/6_final.def $(BUILD)/mee/6_final.gds $(S
 signoff-eco: signoff-slice eco-frozen-check $(BUILD)/mee_eco/6_final.def $(BUILD)/mee_eco/6_final.gds \
 		$(SLICE_FINAL_VIEWS)
 	signoff run signoff/mee_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) -D slice_views=$(SLICE_VIEW_DIR)
+
+signoff-eco-metal: signoff-slice eco-metal-frozen-check $(BUILD)/mee_eco_metal/6_final.def \
+		$(BUILD)/mee_eco_metal/6_final.gds $(SLICE_FINAL_VIEWS)
+	signoff run signoff/mee_eco_metal.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) -D slice_views=$(SLICE_VIEW_DIR)
 
 # The project's own checks of what the command does not judge, and the hand-off views
 signoff: signoff-top signoff-eco backend-checks eco-checks eco-bench-on-base eco-metal handoff pictures \
@@ -313,12 +320,14 @@ test: ci
 
 # PICTURES
 # The routed levels with every cell coloured by its unit, for the README and the run records
-pictures: $(BUILD)/mee/unit_picture.png $(BUILD)/mee_slice/unit_picture.png $(BUILD)/mee_eco/unit_picture.png
+pictures: $(BUILD)/mee/unit_picture.png $(BUILD)/mee_slice/unit_picture.png $(BUILD)/mee_eco/unit_picture.png \
+	$(BUILD)/mee_eco_metal/unit_picture.png
 
 $(BUILD)/mee_slice/unit_picture.png: $(BUILD)/mee_slice/6_final.def scripts/unit_picture.py
 	python3 scripts/unit_picture.py --width 800 --platform-lef $(PLATFORM_DIR)/lef $< $@
 
-$(BUILD)/mee/unit_picture.png $(BUILD)/mee_eco/unit_picture.png: $(BUILD)/%/unit_picture.png: \
+$(BUILD)/mee/unit_picture.png $(BUILD)/mee_eco/unit_picture.png $(BUILD)/mee_eco_metal/unit_picture.png: \
+		$(BUILD)/%/unit_picture.png: \
 		$(BUILD)/%/6_final.def $(SLICE_VIEW_DIR)/mee_slice.lef scripts/unit_picture.py
 	python3 scripts/unit_picture.py --width 1000 --platform-lef $(PLATFORM_DIR)/lef \
 	  --lef $(SLICE_VIEW_DIR)/mee_slice.lef $< $@
@@ -357,3 +366,12 @@ eco-frozen: $(BUILD)/mee_eco/6_final.odb
 eco-frozen-check: $(BUILD)/mee_eco/6_final.odb
 	python3 scripts/eco_frozen.py --config signoff/mee_eco.toml --removed $(BUILD)/mee_eco/reports/eco_removed.txt \
 	  --registers $(BUILD)/mee_eco/reports/eco_registers.txt --check
+
+# The metal-only revision's list, from its own stage's reports: it removes no gate
+eco-metal-frozen: $(BUILD)/mee_eco_metal/6_final.odb
+	python3 scripts/eco_frozen.py --config signoff/mee_eco_metal.toml --metal-only \
+	  --registers $(BUILD)/mee_eco_metal/reports/eco_registers.txt
+
+eco-metal-frozen-check: $(BUILD)/mee_eco_metal/6_final.odb
+	python3 scripts/eco_frozen.py --config signoff/mee_eco_metal.toml --metal-only \
+	  --registers $(BUILD)/mee_eco_metal/reports/eco_registers.txt --check

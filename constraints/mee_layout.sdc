@@ -29,3 +29,13 @@ source constraints/mee_interface.sdc
 # scan_en switches only in shift mode, at the 10 ns shift period, so the layout gives it the whole
 # core_clk cycle rather than the functional test budget. It still gets its buffer tree and hold repair.
 set_input_delay {*}$core_reference -max 0 [get_ports scan_en]
+
+# SCAN OUTPUTS
+# Most of the top's scan outputs are driven straight by a slice's scan output, and the slice's
+# sign-off gives the top 560 ps of the period from that pin (its output budget of 0.56 ns in
+# signoff/mee_slice.toml). The tester's 400 ps left those paths about 170 ps of slack in the
+# layout, so nothing repaired them, and flat timing's port check read a share of 564.4 ps at
+# u_slice2/scan_out[8]. The layout therefore times the scan outputs against the slice's 560 ps,
+# which holds the top's wires and buffers behind the slices' pins to what that budget leaves;
+# sign-off's modes keep the tester's 400 ps.
+set_output_delay {*}$core_reference -max 560 $core_scan_out

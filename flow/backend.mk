@@ -133,12 +133,12 @@ flat-timing-$(1): $(BUILD)/$(1)/6_final.spef $(BUILD)/mee_slice/6_final.spef
 
 .PHONY: flat-timing-$(1)
 endef
-$(foreach level,mee mee_eco,$(eval $(call flat_timing_rules,$(level))))
+$(foreach level,mee mee_eco mee_eco_metal,$(eval $(call flat_timing_rules,$(level))))
 
 flat-timing: flat-timing-mee
 
 .PHONY: cts-slice route-slice gds-slice views-slice cts-top route-top gds-top final-images \
-	flat-timing backend-checks eco-checks $(foreach level,$(LEVELS),check-floorplan-routed-$(level))
+	flat-timing backend-checks eco-checks eco-metal-checks $(foreach level,$(LEVELS),check-floorplan-routed-$(level))
 
 cts-slice: $(BUILD)/mee_slice/4_cts.odb
 route-slice: $(BUILD)/mee_slice/6_final.odb
@@ -165,3 +165,7 @@ backend-checks: flat-timing $(foreach level,$(LEVELS),clock-report-$(level) vt-s
 # The ECO revision's own checks, on its routed netlist
 eco-checks: flat-timing-mee_eco clock-report-mee_eco vt-share-mee_eco xcheck-mee_eco check-floorplan-mee_eco \
 	scan-shift-mee_eco
+
+# The same checks on the metal-only revision, and its GDS against the base's layer by layer
+eco-metal-checks: flat-timing-mee_eco_metal clock-report-mee_eco_metal vt-share-mee_eco_metal xcheck-mee_eco_metal \
+	check-floorplan-mee_eco_metal scan-shift-mee_eco_metal eco-metal

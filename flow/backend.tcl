@@ -4,6 +4,10 @@
 # margin mostly pads scan paths: at 10 ps the slice's first hold repair took
 # 4,500 buffers.
 set hold_margin 6
+# On the extracted wires the route stage repairs hold that falls below half that margin: sign-off's
+# extraction read the slice's hold 2.4 ps worse than the flow's in release 1.1, and a top whose
+# routed hold stood at 0.1 ps would have left nothing for it.
+set route_hold_floor [expr {$hold_margin / 2.0}]
 
 # REPORTS
 # One summary line a corner, written after each stage from the tree on

@@ -323,6 +323,31 @@ proc clock_source {iterm} {
   error "clock of [[$iterm getInst] getName] is too deep"
 }
 
+# The first clock gate between a register's clock pin and the clock port, or "" where the
+# register's leaf runs free
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return [[$driver getInst] getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  error "clock of [[$iterm getInst] getName] is too deep"
+}
+
 # Least common multiple of two lengths in um, taken on database units
 proc common_step {first second} {
   set a [dbu $first]

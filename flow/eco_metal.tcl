@@ -259,40 +259,45 @@ proc spare_cost {name vt point} {
   return [expr {[distance [center $inst] $point] + $penalty}]
 }
 
-# The cheapest free spare of a function, among the names that match one of the patterns, taken
-# in their order. Another drive strength of the same logic serves too, at drive_step of distance
-# more, since the bank holds the sizes that release 1.0's repair left.
+# The cheapest free spare of a function over all the patterns: each pattern after the first costs
+# pattern_step of distance more, so that the bank's own part is preferred, while a spare of
+# another part or a general cluster that stands nearer by more than that wins. Another drive
+# strength of the same logic serves too, at drive_step of distance more, since the bank holds the
+# sizes that release 1.0's repair left.
 set drive_step [dbu 25]
+set pattern_step [dbu 10]
 
 proc pick_spare {function vt point patterns} {
-  global free drive_step
-  foreach pattern $patterns {
-    set best ""
-    set best_cost ""
-    dict for {name names} $free {
-      if {$name eq $function} {
-        set penalty 0
-      } elseif {[logic_of $name] eq [logic_of $function]} {
-        set penalty $drive_step
-      } else {
+  global free drive_step pattern_step
+  set best ""
+  set best_cost ""
+  dict for {name names} $free {
+    if {$name eq $function} {
+      set penalty 0
+    } elseif {[logic_of $name] eq [logic_of $function]} {
+      set penalty $drive_step
+    } else {
+      continue
+    }
+    foreach spare $names {
+      set rank -1
+      for {set index 0} {$index < [llength $patterns]} {incr index} {
+        if {[string match [lindex $patterns $index] $spare]} {
+          set rank $index
+          break
+        }
+      }
+      if {$rank < 0} {
         continue
       }
-      foreach spare $names {
-        if {![string match $pattern $spare]} {
-          continue
-        }
-        set cost [expr {[spare_cost $spare $vt $point] + $penalty}]
-        if {$best_cost eq "" || $cost < $best_cost} {
-          set best $spare
-          set best_cost $cost
-        }
+      set cost [expr {[spare_cost $spare $vt $point] + $penalty + $rank * $pattern_step}]
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best $spare
+        set best_cost $cost
       }
     }
-    if {$best ne ""} {
-      return $best
-    }
   }
-  return ""
+  return $best
 }
 
 # Free buffers of any size, nearest a point, the bank's own kind first
@@ -838,6 +843,58 @@ proc change_loads {net} {
 set tap_reach [dbu 15]
 set buffered [dict create]
 set splice_count 0
+
+# GATE TAPS
+# A weak logic gate of the base (drive x1 or below) whose net now runs to loads of the change
+# farther than gate_tap_span away hands those loads to a spare buffer beside it, so that the gate
+# keeps its own loads' edge and the change's gates see a buffer's over the long run. On the
+# release base a NOR2x1 from init_busy, loaded by the bypass's selects in the region, gave 172 ps
+# of slew into the region's AO332 on the worst path of the change. Nets with more than wire_loads
+# of the change's loads are selects, which the slew repair splits over the region's own buffers,
+# and the region's buffers are kept for those.
+set gate_tap_span [dbu 20]
+set gate_tap_loads 8
+set gate_taps 0
+set tapped_gates [dict create]
+dict for {item entry} $mapped {
+  set inst [$block findInst [lindex $entry 0]]
+  foreach iterm [data_inputs $inst] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $tapped_gates [$net getName]] || [dict exists $buffered [$net getName]]} {
+      continue
+    }
+    set driver [driver_inst $net]
+    if {$driver eq "NULL" || [is_spare $driver] || [item_of [$driver getName]] ne ""} {
+      continue
+    }
+    set driver_master [[$driver getMaster] getName]
+    if {[[$driver getMaster] isBlock] || [is_register $driver] || [string match BUF* $driver_master]
+        || ![regexp {x(1|p[0-9]+)_ASAP7} $driver_master]} {
+      continue
+    }
+    dict set tapped_gates [$net getName] 1
+    set loads [change_loads $net]
+    set points {}
+    foreach load $loads {
+      lappend points [center [$load getInst]]
+    }
+    set span [distance [center $driver] [middle $points]]
+    if {[llength $loads] > $gate_tap_loads || $span < $gate_tap_span} {
+      continue
+    }
+    set buffer [pick_buffer [center $driver] {spare_bypass_gatetap_* spare_bypass_tap_* spare_bypass_wire_* spare_g*} $tap_reach]
+    if {$buffer ne ""} {
+      puts [format "eco: %s (%s) drives %d loads of the change %.1f um away" [$driver getName] $driver_master \
+        [llength $loads] [um $span]]
+      splice $net $loads $buffer tap [center $driver]
+      incr gate_taps
+    } else {
+      puts [format "eco: no free spare buffer within reach of %s (%s), %d loads of the change %.1f um away" \
+        [$driver getName] $driver_master [llength $loads] [um $span]]
+    }
+  }
+}
+puts "eco: $gate_taps weak base gates hand the change's loads to tap buffers"
 
 # CHANGED INPUTS
 foreach rewire $eco_rewires {

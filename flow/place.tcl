@@ -15,12 +15,89 @@ buffer_ports -inputs -outputs
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
+# REGISTERS KEPT BESIDE THE ECO REGION
+# The change gives the tensor table's entry registers new D logic, which stands in the ECO region
+# at the table's read data. A register whose D the change alters and that this placement puts
+# farther than bypass_keep_distance from the region's middle (entry_open, entry_version_max and
+# entry[1], which the request unit and the slices pull east) is moved to free room beside the
+# region's east edge and fixed there, and the placement is run again around it. Its own Q paths
+# into the request unit are then buffered and closed in the base, and the change's run from the
+# region to it stays short (the metal-only change missed by 32.1 ps on a 135 um run).
+if {$level eq "mee"} {
+  source $build_dir/bank_plan.tcl
+  proc center_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set region_box {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_bypass_region_* [$inst getName]]} {
+      set box [$inst getBBox]
+      if {[llength $region_box] == 0} {
+        set region_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lassign $region_box x0 y0 x1 y1
+        set region_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+          [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+      }
+    }
+  }
+  if {[llength $region_box] == 0} {
+    error "place: no ECO region part to keep the changed registers beside"
+  }
+  lassign $region_box rx0 ry0 rx1 ry1
+  set region_middle [list [expr {($rx0 + $rx1) / 2}] [expr {($ry0 + $ry1) / 2}]]
+  set kept {}
+  foreach rewire $eco_rewires {
+    set sink [lindex $rewire 0]
+    set register [find_inst [string range $sink 0 [expr {[string last / $sink] - 1}]]]
+    lassign [center_of $register] sx sy
+    set distance [expr {hypot($sx - [lindex $region_middle 0], $sy - [lindex $region_middle 1])}]
+    if {$distance > [dbu $bypass_keep_distance] && [lsearch -exact $kept $register] < 0} {
+      lappend kept $register
+      dict set kept_from [$register getName] [list [um $sx] [um $sy] [um $distance]]
+    }
+  }
+  spare_room_init
+  set report [open $build_dir/reports/bypass_kept.txt w]
+  puts $report "# Registers that the change's D logic feeds, moved beside the ECO region after global placement"
+  puts $report "# register x_before y_before distance_before x y distance (um, from the region's middle)"
+  set index 0
+  foreach register $kept {
+    set master [$register getMaster]
+    set want_x [expr {$rx1 + [dbu 1.0] + [$master getWidth] / 2}]
+    set want_y [expr {[lindex $region_middle 1] + ($index - ([llength $kept] - 1) / 2.0) * [$master getHeight]}]
+    set place [spare_find $want_x [expr {round($want_y)}] [$master getWidth]]
+    if {$place eq ""} {
+      error "place: no room beside the ECO region for [$register getName]"
+    }
+    lassign $place px py orient
+    $register setOrient $orient
+    $register setLocation $px $py
+    $register setPlacementStatus FIRM
+    spare_room_take $px $py [expr {$px + [$master getWidth]}] [expr {$py + [$master getHeight]}]
+    lassign [center_of $register] cx cy
+    puts $report [format "%s %.2f %.2f %.1f %.2f %.2f %.1f" [$register getName] {*}[dict get $kept_from [$register getName]] \
+      [um $cx] [um $cy] [um [expr {hypot($cx - [lindex $region_middle 0], $cy - [lindex $region_middle 1])}]]]
+    incr index
+  }
+  close $report
+  puts "place: [llength $kept] changed registers kept beside the ECO region"
+  if {[llength $kept] > 0} {
+    global_placement -incremental -timing_driven -routability_driven -density $place_density
+  }
+}
+
 # SPARE FLOPS
-# Each general cluster's scan flop stands beside the register placed nearest the cluster, D on
-# the cluster's tie cell. It takes that register's clock net, gated or not, and joins the scan
-# chain right behind it. Flops at the clusters' own sites, fixed before the first placement or
-# after this one, each left the top's tree with trunk wires over 130 um and slews up
-# to 99 ps at SS; beside a register the tree gives a flop a leaf that it already has.
+# Each general cluster's scan flop stands beside a register, D on the cluster's tie cell, takes
+# that register's clock net and joins the scan chain right behind it. Flops at the clusters' own
+# sites, fixed before the first placement or after this one, each left the top's tree with trunk
+# wires over 130 um and slews up to 99 ps at SS; beside a register the tree gives a flop a leaf
+# that it already has. The register is the nearest one on a free-running leaf within the
+# cluster's reach (spare_distance), so that the flop serves a change in any domain without its
+# clock pin leaving that leaf; only where no such register stands within reach does the flop
+# take the nearest register, gated or not, and the report names the nearest free-running spare
+# flop for that cluster.
 spare_room_init
 
 # The stitch stage's order, into which the spare flops go; the result is the layout's chains.
@@ -49,18 +126,21 @@ proc reaches_port {net} {
   return 0
 }
 set registers {}
+set free_registers {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]
       && ![dict exists $tails [$inst getName]] && [clock_source [$inst findITerm CLK]] eq "core_clk"
       && ![reaches_port [[$inst findITerm QN] getNet]] && ![reaches_port [[$inst findITerm D] getNet]]} {
     lappend registers $inst
+    if {[clock_gate_of [$inst findITerm CLK]] eq ""} {
+      lappend free_registers $inst
+    }
   }
 }
-proc nearest_register {x y} {
-  global registers
+proc nearest_register {candidates x y} {
   set nearest ""
   set nearest_distance 0
-  foreach register $registers {
+  foreach register $candidates {
     set box [$register getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
     if {$nearest eq "" || $distance < $nearest_distance} {
@@ -68,7 +148,7 @@ proc nearest_register {x y} {
       set nearest_distance $distance
     }
   }
-  return $nearest
+  return [list $nearest $nearest_distance]
 }
 set cluster_points [dict create]
 foreach inst [$block getInsts] {
@@ -79,6 +159,7 @@ foreach inst [$block getInsts] {
   }
 }
 set flop_master [lsearch -inline -glob $spare_cluster SDFH*]
+set cluster_flops {}
 dict for {site points} $cluster_points {
   set x 0
   set y 0
@@ -88,7 +169,10 @@ dict for {site points} $cluster_points {
   }
   set x [expr {$x / [llength $points]}]
   set y [expr {$y / [llength $points]}]
-  set register [nearest_register $x $y]
+  lassign [nearest_register $free_registers $x $y] register distance
+  if {$register eq "" || $distance > [dbu $spare_distance]} {
+    lassign [nearest_register $registers $x $y] register distance
+  }
   set register_box [$register getBBox]
   set flop [spare_create "spare_${site}_[llength $points]" $flop_master \
     [expr {([$register_box xMin] + [$register_box xMax]) / 2}] [expr {([$register_box yMin] + [$register_box yMax]) / 2}]]
@@ -100,6 +184,7 @@ dict for {site points} $cluster_points {
   [$flop findITerm CLK] connect [[$register findITerm CLK] getNet]
   [$flop findITerm SE] connect [[$register findITerm SE] getNet]
   chain_insert chains $flop $register
+  lappend cluster_flops [list $site $x $y $flop $register [um $distance]]
 }
 puts "place: [dict size $cluster_points] cluster flops on the chains"
 
@@ -109,14 +194,9 @@ puts "place: [dict size $cluster_points] cluster flops on the chains"
 # buffers stand beside each group of tapped registers, wire buffers on the way to the ECO
 # region, and the flops beside the compares that feed them. All are fixed before legalization.
 if {$level eq "mee"} {
-  source $build_dir/bank_plan.tcl
   spare_room_init
   set clock_net [[$block findBTerm core_clk] getNet]
 
-  proc center_of {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
   proc function_of {master} {
     regsub {_ASAP7_75t_[A-Z]+$} $master {} function
     return $function
@@ -199,16 +279,16 @@ if {$level eq "mee"} {
 
   # Tap buffers, in turn over the groups of tapped registers, largest first
   set groups {}
-  dict for {group registers} $register_groups {
-    set registers [lsort -unique $registers]
+  dict for {group tapped} $register_groups {
+    set tapped [lsort -unique $tapped]
     set x 0
     set y 0
-    foreach register $registers {
+    foreach register $tapped {
       lassign [center_of $register] rx ry
       incr x $rx
       incr y $ry
     }
-    lappend groups [list [llength $registers] [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}] $group]
+    lappend groups [list [llength $tapped] [expr {$x / [llength $tapped]}] [expr {$y / [llength $tapped]}] $group]
   }
   set groups [lsort -integer -decreasing -index 0 $groups]
   set items {}
@@ -222,6 +302,58 @@ if {$level eq "mee"} {
   }
   set items [lsort -integer -index 1 $items]
   set tap_spares [spare_place bypass_tap $items 4 $clock_net]
+
+  # Gate taps: a buffer beside each weak logic gate of the base (drive x1 or below) whose net the
+  # change's region part reads from farther than bank_gate_tap_span, so that the metal-only change
+  # can hand those loads to a buffer and leave the gate its own loads' edge. A NOR2x1 of the
+  # table's write data, loaded by the bypass's AO332 23 um away, gave 166 ps of slew on the
+  # change's worst path, and no other spare buffer stood within reach of it.
+  set region_middle_x 0
+  set region_middle_y 0
+  set region_count 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_bypass_region_* [$inst getName]]} {
+      lassign [center_of $inst] rx ry
+      incr region_middle_x $rx
+      incr region_middle_y $ry
+      incr region_count
+    }
+  }
+  set region_middle [list [expr {$region_middle_x / $region_count}] [expr {$region_middle_y / $region_count}]]
+  set gate_drivers [dict create]
+  foreach cell $eco_cells {
+    lassign $cell name master output_pin output connections
+    if {[dict exists $compares $name]} {
+      continue
+    }
+    foreach {pin reference} $connections {
+      if {![string match net:* $reference]} {
+        continue
+      }
+      set net [find_net [string range $reference 4 end]]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set driver [$iterm getInst]
+        set driver_master [[$driver getMaster] getName]
+        if {[[$driver getMaster] isBlock] || [is_spare $driver] || [regexp {^(BUF|SDF|DFF|ICG|TIE)} $driver_master]
+            || ![regexp {x(1|p[0-9]+)_ASAP7} $driver_master]} {
+          continue
+        }
+        lassign [center_of $driver] dx dy
+        if {abs($dx - [lindex $region_middle 0]) + abs($dy - [lindex $region_middle 1]) >= [dbu $bank_gate_tap_span]} {
+          dict set gate_drivers [$driver getName] [list $dx $dy]
+        }
+      }
+    }
+  }
+  set items {}
+  dict for {name point} $gate_drivers {
+    lappend items [list $bank_gate_tap_master {*}$point]
+  }
+  set items [lsort -integer -index 1 [lsort -integer -index 2 $items]]
+  set gate_tap_spares [spare_place bypass_gatetap $items 4 $clock_net]
 
   # Wire buffers in pairs on the long runs of the change: from the compares' middle to the ECO
   # region, and from the region to each changed register that stands over 40 um from it. Each
@@ -297,23 +429,46 @@ if {$level eq "mee"} {
   set flop_spares [spare_place bypass_flop $items 1 $clock_net]
   foreach flop $flop_spares {
     lassign [center_of $flop] fx fy
-    set nearest ""
-    set nearest_distance 0
-    foreach register $registers {
-      lassign [center_of $register] rx ry
-      set distance [expr {abs($rx - $fx) + abs($ry - $fy)}]
-      if {$nearest eq "" || $distance < $nearest_distance} {
-        set nearest $register
-        set nearest_distance $distance
-      }
-    }
+    set nearest [lindex [nearest_register $registers $fx $fy] 0]
     [$flop findITerm SE] connect [[$nearest findITerm SE] getNet]
     chain_insert chains $flop $nearest
   }
   global_connect
-  puts [format "place: bypass bank of %d compare spares, %d tap buffers, %d wire buffers on %d runs and %d flops" \
-    [llength $compare_spares] [llength $tap_spares] [llength $wire_spares] [llength $runs] [llength $flop_spares]]
+  puts [format "place: bypass bank of %d compare spares, %d tap buffers, %d gate taps, %d wire buffers on %d runs and %d flops" \
+    [llength $compare_spares] [llength $tap_spares] [llength $gate_tap_spares] [llength $wire_spares] [llength $runs] \
+    [llength $flop_spares]]
 }
+
+# Each cluster's flop, the register beside it and its clock gate; for a flop behind a gate, the
+# nearest spare flop on a free-running leaf (another cluster's or the bank's) serves changes
+# outside that gate's domain
+set free_flops {}
+foreach inst [$block getInsts] {
+  if {[is_spare $inst] && [string match SDFH* [[$inst getMaster] getName]]
+      && [clock_gate_of [$inst findITerm CLK]] eq ""} {
+    lappend free_flops $inst
+  }
+}
+set report [open $build_dir/reports/spare_flops.txt w]
+puts $report "# cluster flop register distance_um gate free_running_spare distance_um"
+set gated 0
+foreach entry $cluster_flops {
+  lassign $entry site x y flop register distance
+  set gate [clock_gate_of [$flop findITerm CLK]]
+  if {$gate eq ""} {
+    puts $report [format "%s %s %s %.1f - - -" $site [$flop getName] [$register getName] $distance]
+  } else {
+    incr gated
+    lassign [nearest_register $free_flops $x $y] free free_distance
+    if {$free eq ""} {
+      error "place: no spare flop on a free-running leaf for cluster $site"
+    }
+    puts $report [format "%s %s %s %.1f %s %s %.1f" $site [$flop getName] [$register getName] $distance \
+      $gate [$free getName] [um $free_distance]]
+  }
+}
+close $report
+puts "place: [llength $cluster_flops] cluster flops, $gated behind a clock gate, [llength $free_flops] spare flops on free-running leaves"
 
 write_chains $build_dir/reports/scan_chains.txt $chains
 global_connect

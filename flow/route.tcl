@@ -134,8 +134,9 @@ puts [format "route: extracted setup %.1f ps, hold %.1f ps, %d slew misses" $set
 # A miss on the extracted wires is repaired in one round. The repair works
 # on the extracted parasitics, only the nets that it touched lose their
 # wires, and the router then completes them around the rest. Setup is
-# repaired to a margin of the level's settings.
-if {$setup_slack < $route_setup_margin || $hold_slack < 0 || $slew_misses > 0} {
+# repaired to a margin of the level's settings, and hold below the floor
+# of backend.tcl to the hold margin.
+if {$setup_slack < $route_setup_margin || $hold_slack < $route_hold_floor || $slew_misses > 0} {
   remove_fillers
   global_route -start_incremental
   set before [layout_snapshot]

@@ -239,6 +239,36 @@ if {$level eq "mee_slice"} {
     lassign $region_box ex0 ey0 ex1 ey1
     check macro:eco_region [expr {$ex0 < $core_lx + 40}] \
       [format "bank region part over %.1f x %.1f um at x %.1f" [expr {$ex1 - $ex0}] [expr {$ey1 - $ey0}] $ex0]
+    # Registers whose D logic the change alters stand beside the region on a placed layout, so
+    # that the change's runs to them stay short; the change's rewires come from the bank plan
+    if {$is_placed} {
+      set plan $build_dir/bank_plan.tcl
+      if {[info exists ::env(BANK_PLAN)]} {
+        set plan $::env(BANK_PLAN)
+      }
+      source $plan
+      set middle_x [expr {($ex0 + $ex1) / 2}]
+      set middle_y [expr {($ey0 + $ey1) / 2}]
+      set far {}
+      set worst 0.0
+      set changed [dict create]
+      foreach rewire $eco_rewires {
+        set sink [lindex $rewire 0]
+        dict set changed [string range $sink 0 [expr {[string last / $sink] - 1}]] 1
+      }
+      foreach name [dict keys $changed] {
+        set inst [find_inst $name]
+        lassign [box_of $inst] x0 y0 x1 y1
+        set distance [expr {hypot(($x0 + $x1) / 2 - $middle_x, ($y0 + $y1) / 2 - $middle_y)}]
+        set worst [expr {max($worst, $distance)}]
+        if {$distance > $bypass_keep_distance} {
+          lappend far [format "%s at %.1f um" $name $distance]
+        }
+      }
+      check macro:eco_region_registers [expr {[dict size $changed] > 0 && [llength $far] == 0}] \
+        [format "%d registers that the change feeds, %d farther than %.0f um from the region's middle, farthest %.1f um %s" \
+          [dict size $changed] [llength $far] $bypass_keep_distance $worst [lindex $far 0]]
+    }
     if {[info exists ::env(ECO_REVISION)]} {
       set inside 0
       set eco_gates 0
@@ -835,6 +865,21 @@ if {$is_placed} {
     }
     check spares:bank [expr {[llength $short] == 0}] \
       "[llength $short] masters short in the bypass bank [lindex $short 0]"
+    # Gate taps: one buffer beside each weak base gate that the change's region part reads from
+    # afar, so their count follows the placement; the part must stand and hold only its master
+    set gate_taps 0
+    set other {}
+    if {[dict exists $sites bypass_gatetap]} {
+      foreach master [dict get $sites bypass_gatetap] {
+        if {$master eq $bank_gate_tap_master} {
+          incr gate_taps
+        } elseif {$master ne $spare_tie_master} {
+          lappend other $master
+        }
+      }
+    }
+    check spares:bank_gate_taps [expr {$gate_taps > 0 && [llength $other] == 0}] \
+      "$gate_taps gate taps ($bank_gate_tap_master), [llength $other] of another master [lindex $other 0]"
   }
 }
 

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Writes the except list of the ECO's [frozen] table from what the ECO stage changed: the new
-registers, which are new sinks of the clock tree, and the base's gates that it removed. With
---check it only compares, and fails when the configuration is out of date."""
+registers, which are new sinks of the clock tree, and the base's gates that it removed. The
+metal-only stage (--metal-only) removes no gate and makes its registers of spare flops that
+already stand on the tree, so its list holds those flops alone. With --check it only compares,
+and fails when the configuration is out of date."""
 
 import argparse
 import sys
@@ -13,20 +15,37 @@ END = "# END GENERATED"
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", required=True)
-    parser.add_argument("--removed", required=True, help="gates that the ECO stage removed, one a line")
+    parser.add_argument("--removed", help="gates that the ECO stage removed, one a line")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="the metal-only stage: no gate is removed, and --removed must not be given")
     parser.add_argument("--registers", required=True, help="registers that the ECO stage added, one a line")
     parser.add_argument("--check", action="store_true")
     arguments = parser.parse_args()
 
-    removed = sorted(line.strip() for line in open(arguments.removed) if line.strip())
+    if arguments.metal_only == (arguments.removed is not None):
+        sys.exit("eco_frozen: give either --removed or --metal-only")
+    removed = []
+    if arguments.removed is not None:
+        removed = sorted(line.strip() for line in open(arguments.removed) if line.strip())
+        if not removed:
+            sys.exit("eco_frozen: no removed gates in %s" % arguments.removed)
     registers = [line.strip() for line in open(arguments.registers) if line.strip()]
     if not registers:
         sys.exit("eco_frozen: no new registers in %s" % arguments.registers)
-    if not removed:
-        sys.exit("eco_frozen: no removed gates in %s" % arguments.removed)
+    if arguments.metal_only and any(not name.startswith("spare_") for name in registers):
+        sys.exit("eco_frozen: the metal-only stage made a register of a cell that is no spare: %s"
+                 % ", ".join(name for name in registers if not name.startswith("spare_")))
 
-    names = sorted(registers) + removed
-    lines = [BEGIN, "except = ["]
+    lines = [BEGIN]
+    if arguments.metal_only:
+        # The spare flops stay the tree's sinks on their own leaves, so nothing is excepted; the
+        # comment names them, so that a stage that made other registers changes the file
+        names = []
+        lines.append("# the change's registers are the spare flops " + ", ".join(sorted(registers))
+                     + ", which stay on their leaves")
+    else:
+        names = sorted(registers) + removed
+    lines.append("except = [")
     for index in range(0, len(names), 6):
         lines.append("  " + ", ".join('"%s"' % name.replace("\\", "\\\\") for name in names[index:index + 6]) + ",")
     lines.append("]")

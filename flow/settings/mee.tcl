@@ -66,6 +66,13 @@ set bank_wire {
 set bank_tap {BUFx2_ASAP7_75t_R 8 BUFx2_ASAP7_75t_L 8}
 set bank_flops {SDFHx4_ASAP7_75t_R 5}
 set bank_tie_fanout 16                   ;# spare cells on one tie cell
+# A register whose D logic the change alters stands beside the ECO region when placement would
+# put it farther than this from the region's middle (um): the change's run to it is then short
+set bypass_keep_distance 40.0
+# Gate taps: one buffer beside each weak base gate whose net the change's region part reads from at
+# least this far (um, Manhattan, from the region's middle)
+set bank_gate_tap_span 20.0
+set bank_gate_tap_master BUFx2_ASAP7_75t_L
 
 # ROUTING
 set route_setup_margin 25                ;# ps of setup that the route stage repairs to
