@@ -12,7 +12,10 @@ added as I1 to I4. The last column names the testbench run (``+test=NAME``),
 the run record (by its title) or the protocol model that covers each row. A
 later change of the architecture gets the same review, and its findings are
 added here. The plan for spare cells and a metal-only ECO (release 1.1) was
-reviewed before work, and its findings are W1 to W4.
+reviewed before work, and its findings are W1 to W4. The plan that completes
+release 1.1 (the metal-only bypass fixed in the base, and the release bars at
+every level) was reviewed the same way before it was filed, and its findings
+are Y1 to Y5.
 
 .. list-table::
    :header-rows: 1
@@ -305,6 +308,77 @@ reviewed before work, and its findings are W1 to W4.
      - Clusters hold only masters that the dont-use list allows, and a mux
        is built from an AO22 and an inverter.
      - floorplan and scan check, item ``spares:masters``
+   * - Y1
+     - high
+     - Spares beside the far register that the metal-only change missed on:
+       its D is an AND of 48 selects that must stand at the read data, so a
+       135 um run only splits into several buffered nets. The stage took any
+       region spare before any other, and a new bank part named as the region
+       would stretch its box, or under another name fail the mix and Vt
+       items.
+     - The registers whose D the change alters are kept beside the region
+       after global placement and their Q paths closed in the base; the
+       metal-only stage chooses spares by cost over all its patterns; weak
+       base gates that the change loads from afar get a gate tap, a bank part
+       of its own name (``bypass_gatetap``) that the floorplan check counts.
+     - floorplan and scan check, items ``macro:eco_region_registers`` and
+       ``spares:bank_gate_taps`` on the placed and routed top (the first
+       fails on release 1.1's top); the metal-only stage's routed timing and
+       sign-off run in record "Release 1.1: the metal-only bypass closed in
+       the base"
+   * - Y2
+     - high
+     - One sign-off configuration, frozen-check target, floorplan, scan and
+       picture targets served only the all-layer build, the except-list
+       generator stopped on a stage that removes no gate, and stage timing
+       alone left gate-level simulation, DRC, power and drop unrun on the
+       metal-only layout.
+     - The metal-only revision has its own configuration
+       (``signoff/mee_eco_metal.toml``, ``base_layers`` in ``[frozen]``),
+       targets and generated except list, and counts as closed only after a
+       whole sign-off run of it passes in a development build.
+     - ``make eco-metal-frozen-check`` (fails on the all-layer stage's
+       registers), ``make eco-metal-checks``, and the development sign-off
+       run of ``mee_eco_metal`` in record "Release 1.1: the metal-only bypass
+       closed in the base"
+   * - Y3
+     - medium
+     - Free-running spare flops back at the clusters' own sites rebuild the
+       recorded tree failure (53 pins over 60 ps, skew 64.7 ps), registers
+       near the clusters are mostly gated, and moving CLK between leaves
+       fails the frozen clock tree.
+     - Each cluster's flop stands beside the nearest register on a
+       free-running leaf within the cluster's reach, or the placement report
+       names a free-running spare flop for the cluster; the integration notes
+       count the gated ones by gate.
+     - ``reports/spare_flops.txt`` of the top's placement; floorplan and scan
+       check items ``spares:flops_on_clock``, ``spares:flops_on_chains`` and
+       ``spares:flops_on_leaves``; the clock reports and flat timing of the
+       re-laid base (``make backend-checks``); sign-off's ``clocks`` check
+   * - Y4
+     - medium
+     - Slice sign-off, ECO sign-off and ECO release run chain to about five
+       hours, which leaves no room when started half an hour into a session,
+       and plain ``make`` stopped the first 1.1 build after the slice.
+     - The chain is sized from the 1.1 logs, the levels run by their own
+       commands with pinned thread counts, and release runs that do not fit
+       are finished later on the same build and commit.
+     - record "Release 1.1: the metal-only bypass closed in the base"
+       (each part's time and the thread counts)
+   * - Y5
+     - medium
+     - A re-laid base renames the gates of the all-layer except list and can
+       push that stage past 300 cells, bench cuts change the runs behind
+       power, drop, throughput and mutant figures (27 caught against a bar of
+       26), and timing CI beside a release run measures the contention.
+     - The except list is regenerated from a build at the release's thread
+       counts and the 300-cell goal re-closed; each bench cut keeps every run
+       and its output, and sign-off's figures are compared after it; CI is
+       timed apart from the release run.
+     - ``make eco-frozen-check``; sign-off's ``goals`` item
+       ``eco_cells_added_or_moved``; the bench runs' outputs compared line by
+       line before and after the cut, and the sign-off figures in record
+       "Release 1.1: the metal-only bypass closed in the base"
 
 For B1, the workload run passes at 4.28 cycles a line with the top RTL that
 the specification describes. The earlier top RTL, without the dispatch limit,

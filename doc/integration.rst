@@ -208,14 +208,55 @@ in the netlist or the DEF by that prefix.
   no longer needs stays in place with its inputs tied, as a spare.
 - Spare flops (SDFHx1 in the clusters, SDFHx4 in the bank) are clocked by
   leaves of the ``core_clk`` tree and are on the scan chains, with D on the
-  tie net. A cluster's flop stands beside the register nearest the cluster
-  and shares that register's clock branch, which may be behind a clock gate,
-  so a change that needs a free-running clock moves its CLK to an ungated
-  leaf. The bank's flops are on ungated leaves. Their QN drives the chain, so
-  a spare flop used for logic stays in its chain and shifts like any other
-  flop.
-- Spares and their tie nets carry the layout database's dont-touch flag,
-  which a change must clear on what it uses.
+  tie net. A cluster's flop stands beside the nearest register on a
+  free-running leaf (no clock gate up to ``core_clk``) within the cluster's
+  distance limit, and shares that leaf. Moving a spare flop's CLK to another
+  leaf changes the frozen clock tree's sinks, so a flop serves changes of its
+  own clock domain only. Where no free-running register stands within
+  reach, the flop stands beside the nearest register, which may be gated,
+  and ``reports/spare_flops.txt`` of the placement names the nearest spare
+  flop on a free-running leaf as that cluster's free-running spare. The
+  bank's five flops are on free-running leaves. Their QN drives the chain,
+  so a spare flop used for logic stays in its chain and shifts like any
+  other flop.
+
+  In the layouts of the release 1.1 completion (record "Release 1.1: the
+  metal-only bypass closed in the base"), all 40 cluster flops of a slice
+  run free. At the top, 30 of the 44 cluster flops run free and 14 stand
+  behind a gate, for clusters with no free-running register within 60 um:
+
+  .. list-table:: Top-level cluster flops behind a clock gate
+     :header-rows: 1
+     :widths: 55 10 35
+
+     * - clock gate
+       - flops
+       - clusters
+     * - ``u_integrity.u_queued_gate.u_icg``
+       - 5
+       - g16_2, p411_158, p419_215, p421_2, p479_2
+     * - ``u_integrity.u_mac_gate.u_icg``
+       - 2
+       - g16_5, g16_6
+     * - ``u_integrity.u_result_gate.u_icg``
+       - 2
+       - g12_2, p361_2
+     * - ``u_read_path.u_mc_r.u_main_gate.u_icg``
+       - 2
+       - g8_0, g9_0
+     * - ``u_controller_port.u_aw.u_out_gate.u_icg``
+       - 1
+       - p133_1
+     * - ``u_read_path.u_noc_r.g_entry[2].u_gate.u_icg``
+       - 1
+       - p354_219
+     * - ``u_write_path.u_return_gate.u_icg``
+       - 1
+       - g10_0
+
+  Two flops on free-running leaves stand over 60 um from their clusters
+  (p3_2 and p61_2, in free room of the south strip, 158 and 132 um from the
+  nearest register).
 
 Power
 =====

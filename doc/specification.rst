@@ -1241,14 +1241,22 @@ every cluster gets a cluster beside it, and so does free room farther than
 the limit less 2 um, since repair buffers can land where the first placement
 put nothing.
 
-A cluster's flop is placed after global placement, beside the register that
-stands nearest the cluster. It takes that register's clock net, gated or
-not, so the tree gives it a leaf, holds D on the cluster's tie and joins the
-scan chain right behind that register. No clock gate is added for spare
+A cluster's flop is placed after global placement, beside the nearest
+register whose clock leaf runs free (no clock gate between it and
+``core_clk``) within the distance limit of the cluster. It takes that
+register's clock net, so the tree gives it a leaf that it already has, holds
+D on the cluster's tie and joins the scan chain right behind that register.
+A change may then use it in any clock domain, since moving a flop's clock
+pin to another leaf would alter the frozen clock tree's sinks. Only where no
+such register stands within reach does the flop go beside the nearest
+register, gated or not; the placement report
+(``reports/spare_flops.txt``) then names the nearest spare flop on a
+free-running leaf, another cluster's or one of the bank's SDFHx4 flops, as
+the free-running spare for that cluster. No clock gate is added for spare
 flops. Flops fixed at the clusters' own sites each needed a leaf of their
 own, and the top's tree then had trunk wires of up to 153 um and clock slews
 of up to 99 ps at SS (record "Release 1.1: spare cells and the metal-only
-ECO").
+ECO"). The integration notes count the flops that stand behind a gate.
 
 .. list-table:: General spares in the release 1.1 layouts
    :header-rows: 1
@@ -1314,17 +1322,41 @@ AND2x4 is an AND2x2 again in the change's netlist.
      - 4
      - BUFx2 (RVT and LVT) beside each group of tapped registers, so that a
        compare never loads a register's weak QN directly
+   * - gate tap
+     - one a gate
+     - one per four
+     - BUFx2 (LVT) beside each weak logic gate of the base (drive x1 or
+       below) whose net the region part reads from 20 um or more, so that a
+       metal-only change can hand those loads to a buffer and leave the gate
+       its own loads' edge; the count follows the placement
+       (``spare_bypass_gatetap_<n>``)
    * - wire
      - 24
      - 12
-     - BUFx2 and BUFx3 in pairs on the runs from the compares to the region
-       and from the region to the three changed registers that stand over
-       40 um from it
+     - BUFx2 and BUFx3 in pairs on the runs from the compares to the region,
+       and from the region to any changed register that stands over 40 um
+       from it (none, since those registers are kept beside the region)
    * - flop
      - 5
      - 5
      - SDFHx4, the size that the change's registers needed for their 175 um
        run, on ``core_clk`` leaves and in the chains
+
+The registers whose D logic the change alters (``entry[1]``,
+``entry[63:16]``, ``entry_open`` and ``entry_version_max``) stand beside the
+region. Their new D logic is the change's select and AND-reduce in the
+region, at the table's read data, while their Q paths run to the request
+unit and the slices, which pull a register east: in release 1.1 the
+placement put ``entry_version_max`` 135 um from the region's middle, and the
+metal-only change missed setup by 32.1 ps on that run, since spares beside
+the far register would only have split it into several buffered nets. After
+global placement, each of them that stands farther than 40 um from the
+region's middle is moved to free room at the region's east edge and fixed
+there, and global placement is run again around it, so that its Q paths are
+buffered and closed in the base's own timing. Three registers move
+(``entry[1]``, ``entry_open`` and ``entry_version_max``, from about 160 um to
+9 um); ``reports/bypass_kept.txt`` of the placement gives each, and the
+floorplan and scan check holds all 51 within 40 um of the region's middle.
 
 The compare, tap, wire and flop parts are placed after global placement and
 fixed before legalization, from the change's cones against the netlist that
