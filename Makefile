@@ -7,7 +7,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LEVELS := mee_slice mee
 
 .PHONY: eco-bench-on-base eco-frozen eco-frozen-check eco-metal-frozen eco-metal-frozen-check eco-metal pictures eco-sources eco-layout all rtl-lint model vectors-check model-test synth-slice synth-top equiv-slice equiv-top \
-	signoff-early signoff signoff-slice signoff-top signoff-eco signoff-eco-metal release release-slice release-top \
+	signoff-early signoff signoff-slice signoff-top signoff-eco signoff-eco-all-layer release release-slice release-top \
 	release-eco ci ci-signoff ci-signoff-top ci-signoff-slice \
 	ci-signoff-eco ci-flow test FORCE
 .DELETE_ON_ERROR:
@@ -193,7 +193,9 @@ eco-layout: $(BUILD)/mee_eco/6_final.gds
 
 # METAL-ONLY ECO
 # The same change made with the base's spare cells alone, so that only wires and vias differ from
-# the base, built in a folder of its own and signed off under signoff/mee_eco_metal.toml.
+# the base. Built in a folder of its own, it is the ECO revision that ships, signed off as mee_eco
+# (signoff/mee_eco.toml); the all-layer stage above stays buildable as the fallback
+# (signoff/mee_eco_all_layer.toml).
 $(eval $(call stamp_rule,$(BUILD)/mee_eco_metal/eco.sha256,$(BUILD)/mee_eco/eco_patch.tcl $(BUILD)/mee/6_final.def \
 	$(BUILD)/mee/reports/scan_chains.txt flow/eco_metal.tcl flow/backend.tcl flow/common.tcl flow/settings/mee.tcl \
 	constraints/mee_layout.sdc constraints/mee_interface.sdc $(SLICE_FINAL_VIEWS),$(TOOL_VERSIONS)))
@@ -257,16 +259,16 @@ signoff-slice: $(BUILD)/mee_slice/6_final.def $(BUILD)/mee_slice/6_final.gds
 signoff-top: signoff-slice $(BUILD)/mee/6_final.def $(BUILD)/mee/6_final.gds $(SLICE_FINAL_VIEWS)
 	signoff run signoff/mee.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) -D slice_views=$(SLICE_VIEW_DIR)
 
-signoff-eco: signoff-slice eco-frozen-check $(BUILD)/mee_eco/6_final.def $(BUILD)/mee_eco/6_final.gds \
-		$(SLICE_FINAL_VIEWS)
+signoff-eco: signoff-slice eco-metal-frozen-check $(BUILD)/mee_eco_metal/6_final.def \
+		$(BUILD)/mee_eco_metal/6_final.gds $(SLICE_FINAL_VIEWS)
 	signoff run signoff/mee_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) -D slice_views=$(SLICE_VIEW_DIR)
 
-signoff-eco-metal: signoff-slice eco-metal-frozen-check $(BUILD)/mee_eco_metal/6_final.def \
-		$(BUILD)/mee_eco_metal/6_final.gds $(SLICE_FINAL_VIEWS)
-	signoff run signoff/mee_eco_metal.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) -D slice_views=$(SLICE_VIEW_DIR)
+# The all-layer fallback, outside make signoff and make release
+signoff-eco-all-layer: signoff-slice eco-frozen-check $(BUILD)/mee_eco/6_final.def $(BUILD)/mee_eco/6_final.gds \
+		$(SLICE_FINAL_VIEWS)
+	signoff run signoff/mee_eco_all_layer.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) -D slice_views=$(SLICE_VIEW_DIR)
 
-# The project's own checks of what the command does not judge, and the hand-off views
-signoff: signoff-top signoff-eco backend-checks eco-checks eco-bench-on-base eco-metal handoff pictures \
+signoff: signoff-top signoff-eco backend-checks eco-checks eco-metal-checks eco-bench-on-base handoff pictures \
 	$(foreach level,$(LEVELS),check-floorplan-$(level) scan-shift-$(level))
 
 # RELEASE
@@ -357,21 +359,22 @@ eco-bench-on-base: $(ECO_SRC)/done
 	@echo "eco-bench-on-base: the run without the fence fails on the base RTL as it should"
 
 # ECO SIGN-OFF LISTS
-# The [frozen] table excepts the ECO's new registers and the gates that it removed. The list is
-# generated from the ECO stage's reports and committed; sign-off of the ECO first checks it.
+# The [frozen] table of each ECO revision excepts what its stage changed. The lists are
+# generated from the stages' reports and committed; sign-off of a revision first checks its list.
+# The all-layer stage's list holds its new registers and the gates that it removed.
 eco-frozen: $(BUILD)/mee_eco/6_final.odb
-	python3 scripts/eco_frozen.py --config signoff/mee_eco.toml --removed $(BUILD)/mee_eco/reports/eco_removed.txt \
-	  --registers $(BUILD)/mee_eco/reports/eco_registers.txt
+	python3 scripts/eco_frozen.py --config signoff/mee_eco_all_layer.toml \
+	  --removed $(BUILD)/mee_eco/reports/eco_removed.txt --registers $(BUILD)/mee_eco/reports/eco_registers.txt
 
 eco-frozen-check: $(BUILD)/mee_eco/6_final.odb
-	python3 scripts/eco_frozen.py --config signoff/mee_eco.toml --removed $(BUILD)/mee_eco/reports/eco_removed.txt \
-	  --registers $(BUILD)/mee_eco/reports/eco_registers.txt --check
+	python3 scripts/eco_frozen.py --config signoff/mee_eco_all_layer.toml \
+	  --removed $(BUILD)/mee_eco/reports/eco_removed.txt --registers $(BUILD)/mee_eco/reports/eco_registers.txt --check
 
 # The metal-only revision's list, from its own stage's reports: it removes no gate
 eco-metal-frozen: $(BUILD)/mee_eco_metal/6_final.odb
-	python3 scripts/eco_frozen.py --config signoff/mee_eco_metal.toml --metal-only \
+	python3 scripts/eco_frozen.py --config signoff/mee_eco.toml --metal-only \
 	  --registers $(BUILD)/mee_eco_metal/reports/eco_registers.txt
 
 eco-metal-frozen-check: $(BUILD)/mee_eco_metal/6_final.odb
-	python3 scripts/eco_frozen.py --config signoff/mee_eco_metal.toml --metal-only \
+	python3 scripts/eco_frozen.py --config signoff/mee_eco.toml --metal-only \
 	  --registers $(BUILD)/mee_eco_metal/reports/eco_registers.txt --check

@@ -333,10 +333,12 @@ are Y1 to Y5.
        generator stopped on a stage that removes no gate, and stage timing
        alone left gate-level simulation, DRC, power and drop unrun on the
        metal-only layout.
-     - The metal-only revision has its own configuration
+     - The metal-only revision had its own configuration
        (``signoff/mee_eco_metal.toml``, ``base_layers`` in ``[frozen]``),
-       targets and generated except list, and counts as closed only after a
-       whole sign-off run of it passes in a development build.
+       targets and generated except list, and counted as closed only after a
+       whole sign-off run of it passed in a development build. Once it had,
+       it became ``signoff/mee_eco.toml``, and the all-layer stage keeps
+       ``signoff/mee_eco_all_layer.toml`` as the fallback.
      - ``make eco-metal-frozen-check`` (fails on the all-layer stage's
        registers), ``make eco-metal-checks``, and the development sign-off
        run of ``mee_eco_metal`` in record "Release 1.1: the metal-only bypass

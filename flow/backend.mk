@@ -162,10 +162,11 @@ $(foreach level,$(LEVELS),$(eval $(call routed_floorplan_rules,$(level))))
 backend-checks: flat-timing $(foreach level,$(LEVELS),clock-report-$(level) vt-share-$(level) xcheck-$(level) \
 	check-floorplan-routed-$(level))
 
-# The ECO revision's own checks, on its routed netlist
+# The all-layer ECO stage's own checks, on its routed netlist (the fallback revision)
 eco-checks: flat-timing-mee_eco clock-report-mee_eco vt-share-mee_eco xcheck-mee_eco check-floorplan-mee_eco \
 	scan-shift-mee_eco
 
-# The same checks on the metal-only revision, and its GDS against the base's layer by layer
+# The same checks on the metal-only revision, which ships as mee_eco, and its GDS against the
+# base's layer by layer
 eco-metal-checks: flat-timing-mee_eco_metal clock-report-mee_eco_metal vt-share-mee_eco_metal xcheck-mee_eco_metal \
 	check-floorplan-mee_eco_metal scan-shift-mee_eco_metal eco-metal

@@ -5,7 +5,7 @@
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_REVISIONS := base eco
 HANDOFF_SOURCE_base := $(BUILD)/mee
-HANDOFF_SOURCE_eco := $(BUILD)/mee_eco
+HANDOFF_SOURCE_eco := $(BUILD)/mee_eco_metal
 HANDOFF_SLICE := $(BUILD)/mee_slice
 HANDOFF_SLICE_VIEWS := $(HANDOFF_SLICE)/views/mee_slice.lef \
 	$(foreach corner,ss tt ff,$(HANDOFF_SLICE)/views/mee_slice_$(corner).lib)

@@ -1,7 +1,7 @@
 # SHARED BY THE TOP AND ITS ECO REVISIONS
 # Modes, macros, port budgets, crossings and power of the top level mee, included by
-# signoff/mee.toml, signoff/mee_eco.toml and signoff/mee_eco_metal.toml, which name the files
-# that each judges.
+# signoff/mee.toml, signoff/mee_eco.toml (the metal-only ECO revision) and
+# signoff/mee_eco_all_layer.toml (the all-layer fallback), which name the files that each judges.
 
 [[mode]]
 name = "func"
