@@ -199,9 +199,11 @@ in the netlist or the DEF by that prefix.
   the top 44 (every cell within 58 um).
 - The bypass bank at the top: ``spare_bypass_region_<n>``,
   ``spare_bypass_compare_<n>``, ``spare_bypass_tap_<n>``,
-  ``spare_bypass_wire_<n>`` and ``spare_bypass_flop_<n>``, with tie cells
-  ``spare_bypass_<part>_tie<k>``. It is kept for the tensor-table version
-  bypass, and what that change leaves is free for other fixes.
+  ``spare_bypass_gatetap_<n>``, ``spare_bypass_wire_<n>`` and
+  ``spare_bypass_flop_<n>``, with tie cells ``spare_bypass_<part>_tie<k>``.
+  It is kept for the tensor-table version bypass, and what that change
+  leaves is free for other fixes. The ECO revision that ships is that
+  bypass made in metal alone on these spares.
 - Every data input of an unused spare is on the net
   ``<tie cell>_low``, driven by a TIELOx1 of its own site, and its output is
   open. To use a spare, move its inputs off that net. A gate that a change
@@ -299,7 +301,8 @@ Hand-off views
 
 Each revision of the block is handed over as one set of views.
 ``make handoff-base`` builds them from the base layout in ``build/mee`` and
-``make handoff-eco`` from the ECO revision's layout in ``build/mee_eco``, into
+``make handoff-eco`` from the ECO revision's layout in ``build/mee_eco_metal``
+(the metal-only revision, which ships as ``mee_eco`` from release 1.1 on), into
 ``build/handoff/base`` and ``build/handoff/eco``. ``make handoff`` builds both.
 The same rules serve both revisions, and since the slices are frozen, both
 carry the same slice layout, netlist and parasitics. The views are build
@@ -357,7 +360,9 @@ routing and serve SS, TT and FF alike. Sign-off extracts its own parasitics
 from the same rules.
 
 For the ECO revision the views come from its own final database. Its
-constraints, pins and slices are those of the base.
+constraints, pins and slices are those of the base, and as a metal-only
+change its cells and their places are the base's too: only wires and vias
+differ.
 
 Pins and supplies
 -----------------
