@@ -205,7 +205,8 @@ $(BUILD)/mee_eco_metal/6_final.odb: $(BUILD)/mee_eco_metal/eco.sha256
 	$(call backend_run,mee_eco_metal,flow/eco_metal.tcl,eco_metal,BASE_DB=$(BUILD)/mee/6_final.odb \
 	  BASE_CHAINS=$(BUILD)/mee/reports/scan_chains.txt ECO_PATCH=$(BUILD)/mee_eco/eco_patch.tcl)
 
-$(BUILD)/mee_eco_metal/6_final.def: $(BUILD)/mee_eco_metal/6_final.odb
+$(BUILD)/mee_eco_metal/6_final.def $(BUILD)/mee_eco_metal/6_final.v $(BUILD)/mee_eco_metal/6_final.spef: \
+		$(BUILD)/mee_eco_metal/6_final.odb
 	@test -f $@
 
 # The two GDS files layer by layer: the target fails where a cell layer differs
