@@ -535,11 +535,15 @@ matches. In the top's netlist the bypass changes the inputs of the 49 bits of
 of ``entry_open`` and ``entry_version_max``, and no other register. The
 macro data as the base selects it (``read_data``) and its line count test
 (``read_open``) are kept as nets of their own, so that the layout's ECO
-stage takes both from the base's routed top. On the routed top the change
-adds 295 cells (271 gates, 4 flops and 20 repair buffers) and removes 18,
-within the 300 that the requirements allow (record "ECO revision: size and
-mutants closed"). Most forwarded bits take three cells, because the
-registers of both write sources give only QN.
+stage takes both from the base's routed top. In release 1.0 the change
+added 295 cells on the routed top (271 gates, 4 flops and 20 repair
+buffers) and removed 18, within the 300 that the requirements allow (record
+"ECO revision: size and mutants closed"). From release 1.1 on the change is
+made in metal alone on the base's spare cells: it adds, removes, resizes and
+moves no cell, and only wires and vias differ from the base (record "Release
+1.1: the metal-only bypass closed in the base"); the all-layer stage stays as
+the fallback and adds 285 cells to base 1.1. Most forwarded bits take three
+cells, because the registers of both write sources give only QN.
 
 Requests that meet the close
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1258,7 +1262,7 @@ own, and the top's tree then had trunk wires of up to 153 um and clock slews
 of up to 99 ps at SS (record "Release 1.1: spare cells and the metal-only
 ECO"). The integration notes count the flops that stand behind a gate.
 
-.. list-table:: General spares in the release 1.1 layouts
+.. list-table:: General spares in the release 1.1 layouts (build of commit e895475)
    :header-rows: 1
    :widths: 14 14 14 22 18 18
 
@@ -1272,13 +1276,13 @@ ECO"). The integration notes count the flops that stand behind a gate.
      - 37
      - 18.9 um
      - 40 (lattice), 520
-     - 13.5 um
+     - 13.6 um
      - 40 um
    * - top
      - 28
      - 28.9 um
      - 44 (34 lattice, 3 beside cells, 7 in free room), 572
-     - 58.0 um
+     - 58.4 um
      - 60 um
 
 At the top the cells stand only in the 3.5 um south strip and the north
@@ -1409,7 +1413,7 @@ thus counts about 2.9 mW from its view and 0.4 mW more, so the drop analysis dra
 than the table alone, which is on the safe side. Cell power comes from the workload's switching
 activity, and the top counts each slice at its own run's power.
 
-.. list-table:: Power by group in the release 1.1 run, mW, leakage counted in each group
+.. list-table:: Power by group in the release 1.1 build of commit e895475, mW, leakage counted in each group
    :header-rows: 1
    :widths: 16 12 12 14 12 12 10
 
@@ -1421,26 +1425,26 @@ activity, and the top counts each slice at its own run's power.
      - leakage
      - total
    * - slice
-     - 2.22
-     - 5.53
-     - 9.42
+     - 2.23
+     - 5.54
+     - 9.28
      - 27.28
-     - 1.11
-     - 44.45
+     - 1.10
+     - 44.33
    * - top
-     - 2.54
+     - 2.17
      - 3.56
-     - 3.32
-     - 197.16
-     - 0.55
-     - 206.57
+     - 3.33
+     - 196.69
+     - 0.56
+     - 205.76
 
-In a slice the worst drop stands at a macro's supply pins: 0.85% (VDD) at a round-key macro,
-where no standard cell drops more than 0.31%. The top's macros are its four slices (each counted
-at its own run's 44.45 mW) and its four SRAMs (19.4 mW), and its worst drop stands at a slice's
-pins too: 1.54% on VSS and 1.36% on VDD, where no standard cell of the top drops more than 1.21%
-and 0.79%. The figures rest on the typical-only SRAM views and
-on the assumed bump map of the integration notes, so they are estimates.
+In a slice the worst drop stands at a macro's supply pins: 0.85% (VDD) at a round-key macro.
+The top's macros are its four slices (each counted at its own run's 44.33 mW) and its four SRAMs
+(19.4 mW), and its worst drop stands at a slice's pins too: 1.53% on VSS at ``u_slice2`` and
+1.36% on VDD at ``u_slice3``. The metal-only ECO revision draws 205.79 mW with the same drops.
+The figures rest on the typical-only SRAM views and on the assumed bump map of the integration
+notes, so they are estimates.
 
 Sizes and margins
 =================
@@ -1501,13 +1505,15 @@ accept 3. Its estimate before the RTL was 35,700 cells, and the top's 14,500,
      -
 
 The figures come from the release run (record "Release 1.0 run of both
-revisions"). Release 1.1 adds spare cells and counts 48,491 placed cells a
-slice (47,971 without spares) and 37,230 at the top (36,145 without spares),
-231,194 in all (228,029 without spares), with the same synthesized counts
-(record "Release 1.1: spare cells and the metal-only ECO"). The placed counts add taps, port buffers, the clock tree and the
-buffers of placement, hold and slew repair. The ECO's synthesized count is
-that of the changed RTL, whose layout adds 295 cells to the base's routed top
-and removes 18. The
+revisions"). Release 1.1 adds spare cells and counts 48,800 placed cells a
+slice (48,280 without spares) and 36,933 at the top (35,793 without spares),
+232,133 in all (228,913 without spares), with the same synthesized counts
+(record "Release 1.1: the metal-only bypass closed in the base"). The placed
+counts add taps, port buffers, the clock tree and the buffers of placement,
+hold and slew repair. The ECO's synthesized count is that of the changed
+RTL; in release 1.0 its layout added 295 cells to the base's routed top and
+removed 18, and from release 1.1 on it is made on the base's spares and adds
+none. The
 limits set twice the planned cells, and sign-off allows synthesized cells up
 to 1.5 times that setting.
 
