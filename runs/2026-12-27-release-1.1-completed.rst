@@ -8,8 +8,14 @@ revision in the base, its own sign-off, the placement of the cluster flops on fr
 the bench change that cut CI, and the release build. The RTL is unchanged, the patches in
 ``eco/`` keep their function, and release 1.0 stays buildable from its own commit.
 
-The layouts below are the development build of commit 6f297fe (flow at ``THREADS=4``), in which
-``mee_slice``, ``mee`` and the metal-only revision were signed off.
+Outcome: the metal-only revision closed and ships as ``mee_eco``, and one clean build of commit
+e895475 gave SIGNOFF PASS and a passing release run for ``mee_slice``, ``mee`` and ``mee_eco``
+(with two parts made by hand in the same build, as "The release build" says). CI takes 15.2
+minutes.
+
+The layouts of the first sections are the development build of commit 6f297fe (flow at
+``THREADS=4``), in which ``mee_slice``, ``mee`` and the metal-only revision were first signed off;
+the release build repeated them cell for cell.
 
 The metal-only revision: cause and fix in the base
 --------------------------------------------------
@@ -35,9 +41,10 @@ placement is run again around it (``bypass_keep_distance`` in ``flow/settings/me
    u_tensor_table.entry_open$_DFF_P_ 194.28 177.50 165.6 38.04 166.72 9.0
    u_tensor_table.entry_version_max$_DFF_P_ 195.47 177.51 166.8 38.04 167.00 9.0
 
-Their Q paths are then placed, buffered and repaired in the base's own timing. At placement the
-worst of them (``entry[1]`` to ``u_slice3/rq_valid``) read -15.5 ps in an estimate with the
-layout constraints, and the routed base closes them (sign-off below). The floorplan and scan
+Their Q paths are then placed, buffered and repaired in the base's own timing. In the first
+layout of this session the worst of them (``entry[1]`` to ``u_slice3/rq_valid``) read -15.5 ps
+at placement in an estimate with the layout constraints, and the routed base closes them
+(sign-off below). The floorplan and scan
 check holds all 51 registers within 40 um of the region's middle on placed and routed layouts
 (``macro:eco_region_registers``), and fails on release 1.1's top:
 
@@ -85,7 +92,13 @@ at SS, with the layout constraints.
      - +13.5
      - +0.1
      - 0
-   * - the same base, hold repaired on the extracted wires; gate taps in the stage at 30 um
+   * - the same base, hold repaired on the extracted wires; a first version of the gate taps
+       that tapped every weak gate and took the region's select buffers for it
+     - +11.7, with 151 slew misses left
+     - +11.2
+     - 50
+   * - the same, gate taps only where the change's loads stand 30 um or more away, eight at
+       most, and never with the region's buffers
      - +11.3
      - +11.2
      - 6
@@ -297,7 +310,9 @@ A clone of commit e895475 with an empty build folder (``build`` a link to an emp
 Every layout stage ran at four threads, as in the development build, and the layouts came out
 the same: the same cell counts, slacks and stage figures at every stage, the same unit pictures
 byte for byte, and sign-off's figures of the slice equal to the development run's to the last
-digit (so ``runs/signoff.csv`` did not change).
+digit. The ``--record`` runs of all three levels wrote ``runs/signoff.csv`` again with the values
+that commit e895475 carries (the development runs' figures, the metal-only revision's renamed by
+hand from ``mee_eco_metal`` to ``mee_eco`` in that commit), so the file did not change.
 
 .. list-table::
    :header-rows: 1
@@ -307,17 +322,19 @@ digit (so ``runs/signoff.csv`` did not change).
      - run
      - result
    * - ``mee_slice``
-     - ``--record`` 08:17 to 08:48 (six jobs); ``--release`` 08:48 to 09:25 (five jobs)
-     - SIGNOFF PASS, 28 passed; release SIGNOFF PASS, 29 passed. The figures of the
-       development run above, to the last digit
+     - ``--record`` 08:17 to 08:48 (six jobs, after the layouts); ``--release`` 08:48 to 09:25
+       (five jobs)
+     - SIGNOFF PASS, 28 passed; release SIGNOFF PASS, 29 passed (record check 17 of 17). The
+       figures of the development run above, to the last digit
    * - ``mee``
-     - ``--record`` 08:48 to 09:50 (six jobs); ``--release`` from 09:51 (five jobs)
-     - SIGNOFF PASS, 29 passed, the development run's figures to the last digit; the release
-       run had not ended when this was written
+     - ``--record`` 08:48 to 09:50 (six jobs); ``--release`` 09:51 to 10:57 (five jobs)
+     - SIGNOFF PASS, 29 passed, the development run's figures to the last digit; release
+       SIGNOFF PASS, 30 passed (record check 19 of 19)
    * - ``mee_eco``
-     - ``--record`` from 08:48, ended by the kernel at 09:04 (below), again from 09:25 (six jobs);
-       ``--release`` once that has passed
-     - had not ended when this was written
+     - ``--record`` from 08:48, ended by the kernel at 09:04 (below), again 09:25 to 10:35 (six
+       jobs); ``--release`` 10:35 to 11:31 (eight jobs)
+     - SIGNOFF PASS, 30 passed, the development run's figures to the last digit (setup +17.8 ps,
+       hold +12.1 ps, power 205.79 mW, 0 cells added or moved); release SIGNOFF PASS, 31 passed
 
 .. code-block:: text
 
@@ -325,6 +342,12 @@ digit (so ``runs/signoff.csv`` did not change).
    SIGNOFF PASS mee_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    figures: ... power_mw=205.76 period_ns=1 setup_slack_ns=0.018528 hold_slack_ns=0.012142 timed_endpoints=31986 ...
    SIGNOFF PASS mee: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mee: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   figures: ... power_mw=205.79 period_ns=1 setup_slack_ns=0.017847 hold_slack_ns=0.012142 timed_endpoints=31994 ... eco_cells_added_or_moved=0
+   SIGNOFF PASS mee_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS mee_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 In the same build the project's own checks passed on every layout of both revisions and of the
 all-layer fallback (floorplan and scan checks on every DEF: slice 42, 58 and 59 items, top 50,
@@ -368,6 +391,11 @@ Two things went wrong on the way, and the record keeps both:
   clone was fast-forwarded to it (it changes that rule and documents only) and
   ``make -k THREADS=4 eco-metal-checks handoff`` passed in the same build at 09:29 with nothing
   rebuilt.
+
+``make`` itself ended at 10:56 with exit 2, for those two targets and for ``release-eco``, which
+depends on the first; each was made by hand in the same build as described, the ECO's release
+run by ``signoff run signoff/mee_eco.toml --release -j 8 -D slice_views=build/mee_slice/views
+--out build/release/mee_eco`` once its record run had passed.
 
 Before and after
 ----------------
@@ -449,14 +477,12 @@ Before and after
    * - sign-off run time
      - 4.3 h for the whole release
      - slice 27 min; top 98 and ECO 137 min side by side
-     - slice 31 min, top 62 min; ECO below
+     - slice 31 min, top 62 min, ECO 70 min (record runs); release runs 37, 66 and 56 min
      - logs
 
 Not run or open
 ---------------
 
-- The release runs of ``mee`` and ``mee_eco`` and the ``--record`` run of ``mee_eco`` in the
-  release build had not ended when this was written.
 - The metal-only stage ends at +9.2 ps at its own extraction, under its 10 ps target; its last
   repair round found no spare that helps. Sign-off reads +17.8 ps. The change's worst path begins
   with the base's 400 ps buffer tree from ``u_tensor_table.init_busy`` to the 96 write-data

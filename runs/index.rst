@@ -273,7 +273,7 @@ it in a whole run with ``--record``, and later runs are held within 2% of it.
      - 8,142
    * - `2026-12-27-release-1.1-completed.rst <2026-12-27-release-1.1-completed.rst>`_
      - mee
-     - release build of e895475: sign-off SIGNOFF PASS; release run not ended when written
+     - release build of e895475: sign-off SIGNOFF PASS; release run SIGNOFF PASS
      - +18.5
      - 0
      - +12.1
@@ -291,10 +291,10 @@ it in a whole run with ``--record``, and later runs are held within 2% of it.
      - 5,412
    * - `2026-12-27-release-1.1-completed.rst <2026-12-27-release-1.1-completed.rst>`_
      - mee_eco
-     - release build of e895475: metal-only ECO, sign-off not ended when written
-     - -
+     - release build of e895475: metal-only ECO, sign-off SIGNOFF PASS, release run SIGNOFF PASS
+     - +17.8
      - 0
-     - -
+     - +12.1
      - 0
      - 0
      - 5,412
