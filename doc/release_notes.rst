@@ -1,0 +1,221 @@
+=============
+Release notes
+=============
+
+Walhalla-MEE is handed over as two revisions, the base and the ECO revision ``mee_eco``, and
+each release is signed off at every level (``mee_slice``, ``mee`` and ``mee_eco``) from one clean
+build. The figures below name the run that made them, and the run records hold the reports.
+
+Release 1.1
+===========
+
+Release 1.1 adds spare cells to both levels and makes the ECO revision's bypass in metal alone.
+The RTL is unchanged from release 1.0, and the patches in ``eco/`` keep their function.
+
+Spare cells
+-----------
+
+Spare cells let a fix found after the base's masks be wired in metal alone. Each slice holds 40
+clusters and the top 44, each made of RVT inverters, buffers, NAND2, NOR2, AOI21, OAI21, AOI22,
+AO22, XNOR2 and a scan flop. Every cell stands within 14 um (slice) and 59 um (top) of a cluster.
+The top also holds a bank of 568 cells (ties included) for the tensor-table version bypass.
+
+Spare flops are clock sinks and sit on the scan chains. A cluster's flop stands beside a register
+on a free-running clock leaf wherever one stands within the cluster's reach (40 um in a slice,
+60 um at the top). All 40 cluster flops of a slice run free, and 30 of the top's 44.
+
+The specification gives the sites, the mix and the count ("Spare cells"), and the integration
+notes say how to find and use a spare ("Spare cells").
+
+Metal-only ECO revision
+-----------------------
+
+The ECO revision of release 1.1 is the bypass made in metal alone. It uses only the base's
+spares, adds, removes, resizes and moves no cell, and differs from the base only in wires and
+vias. It is signed off as ``mee_eco`` (``signoff/mee_eco.toml``, built in
+``build/mee_eco_metal``).
+
+In the first release 1.1 build (commit 1f56e2c, record "Release 1.1: spare cells and the
+metal-only ECO") the metal-only stage missed setup by 32.1 ps on one path into
+``u_tensor_table.entry_version_max``. The placement had put that register 135 um east of the
+middle of the bank's region part, where the bypass's selects stand. In that build the ECO
+revision was the all-layer stage run on base 1.1 instead, which added 287 cells and gave SIGNOFF
+PASS (setup +54.7 ps, hold +13.1 ps).
+
+We fixed the cause in the base (record "Release 1.1: the metal-only bypass closed in the base"):
+
+- The placement keeps the tensor table's registers whose D logic the change alters beside the
+  region part. ``entry[1]``, ``entry_open`` and ``entry_version_max`` moved from about 160 um to
+  9 um from the region's middle.
+- A gate-tap bank part puts a buffer beside each weak base gate that the change reads from afar
+  (44 in this layout).
+- The metal-only stage takes the cheapest spare over all patterns, not the first pattern's.
+
+The re-laid base first failed the flat port check, with the top's share of a slice's scan output
+at 564.4 ps against the slice's 560 ps output budget. The top's layout constraints now time the
+scan outputs against that budget, and the worst share fell to 505.1 ps.
+
+On this base the metal-only stage ends at +9.2 ps at its own extraction, and sign-off reads
++17.8 ps. The metal-only revision was first signed off under its own configuration in the
+development build of commit 6f297fe (SIGNOFF PASS, 30 checks, gate-level simulation, DRC, LVS,
+power and drop among them), and only then became the ECO revision in commit e895475.
+
+The all-layer ECO stage stays buildable as the fallback (``signoff/mee_eco_all_layer.toml``,
+``make signoff-eco-all-layer``). On the final base it adds 285 cells. Its sign-off figures are
+those of the release 1.1 build of commit 1f56e2c (record "Release 1.1: spare cells and the
+metal-only ECO").
+
+Release build
+-------------
+
+The figures of the README's targets table come from one clean build of commit e895475 with an
+empty build folder, made by:
+
+::
+
+   make -k -j 4 release THREADS=4 SIGNOFF_JOBS=6 RELEASE_JOBS=5
+
+Record "Release 1.1: the metal-only bypass closed in the base" gives each part's time.
+
+.. list-table:: Verdicts of the release build of e895475
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - level
+     - sign-off with ``--record``
+     - release run
+   * - ``mee_slice``
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+   * - ``mee``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+   * - ``mee_eco`` (metal-only)
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+
+The project's own checks passed in the same build on every layout of both revisions and of the
+all-layer fallback:
+
+- flat timing of the whole hierarchy in both modes at SS and FF, with the slice's port budgets
+- clock reports, the SLVT share and the four-state check
+- floorplan and scan checks on the scan, placed and routed DEFs
+- the scan shift of every chain
+- the GDS layer comparison of the base and the metal-only layout (13 of 48 layers differ, all of
+  them wiring)
+
+The ECO's testbench fails on the base RTL only in its run without the fence.
+
+Two parts of the build were made by hand, and both are in the record:
+
+- The machine (47 GB) ran out of memory with three sign-off runs (the top's and the ECO's
+  ``--record`` runs and the slice's release run) and the project's checks side by side. The
+  kernel ended the ECO's record run, which was run again by hand in the same build, and the
+  ECO's release run was then started by hand. Each top-level sign-off run holds about 13 GB.
+- The metal-only stage's netlist and parasitics had no make rule in a clean build, so their
+  checks and the ECO's hand-off views stopped. Commit 3a04d21 declares them as outputs of the
+  stage's database, and those targets then passed in the same build with nothing rebuilt.
+
+Release 1.1 therefore rebuilds from commit e4b0579, not from e895475, and ``make -j 4 release``
+orders the runs so that at most two top-level sign-off runs stand side by side and none beside
+the slice's runs or the top's checks.
+
+CI
+--
+
+Each bench test now runs in a process of its own (Top-level testbench, "Runs"), which cut the
+compile of the top bench from 902 s to 179 s (record "Release 1.1: the metal-only bypass closed in
+the base"). A clean clone of e895475 with an empty HOME, on a machine that ran nothing else, passed
+CI in 15.2 minutes against the 20-minute aim:
+
+.. list-table:: CI of a clean clone of e895475
+   :header-rows: 1
+   :widths: 60 40
+
+   * - job
+     - time
+   * - slice's checks
+     - 15:04
+   * - top's checks
+     - 8:56
+   * - ECO's bench
+     - 6:06
+   * - slice's flow
+     - 4:41
+
+A clone of 8f38a05, before each bench test ran in a process of its own, had taken 32.1 minutes
+the same way.
+
+Open
+----
+
+- The metal-only stage ends at +9.2 ps of setup at its own extraction, under its 10 ps target
+  (sign-off reads +17.8 ps). Its last repair round found no spare that helps, and the change's
+  worst path starts with the base's 400 ps buffer tree from ``u_tensor_table.init_busy``.
+- The top's setup margin at sign-off fell from +62.5 ps (build of 1f56e2c) to +18.5 ps, on an
+  input port's path (``noc_arlen[3]`` into ``u_request.u_ar_input``), with the kept registers,
+  the gate taps and the tighter scan-output timing in the layout. Flat timing of the hierarchy
+  reads +24.6 ps in the same build.
+- The release build ran out of memory once (above), and the ECO's record run was made again by
+  hand.
+- Three of the top's thirty drawn mutants survive. None changes a port: a bit of the hash
+  multiplier that is always 0, a 16th ciphertext-buffer entry that ``hash_busy`` never lets
+  fill, and an allocator saturation that no slice reaches (Top-level testbench, "Mutants that no
+  run catches").
+- The ECO testbench's neighbour-tensor trials catch the drawn mutant of the bypass's compares,
+  but not every bit of every compare (record "ECO revision: size and mutants closed").
+- 14 of the top's 44 cluster flops stand behind a clock gate, where no free-running register
+  stands within 60 um of their cluster. Each has a named free-running spare flop farther away
+  (integration notes, "Spare cells").
+- SRAM timing, power and drop rest on the typical-only fakeram views, and the top's drop on the
+  assumed bump map of the integration notes, so they are estimates.
+
+Release 1.0
+===========
+
+Release 1.0 is the tree of commit bd6fae6 (record "Release 1.0 run of both revisions"). Its base
+and its ECO revision were signed off from one clean build, and ``git checkout bd6fae6 && make
+release`` in a clean clone rebuilds it. RTL freeze stands at commit d78fb5c for the base. The
+ECO's RTL change is the patch in ``eco/``, which ``make`` applies to a copy, so the base RTL is
+unchanged. The ECO revision of release 1.0 is made by the all-layer ECO stage on the routed base.
+
+The build ran the following in 4.3 hours, with nothing moved or started by hand:
+
+::
+
+   make -j 3 release SIGNOFF_JOBS=6 RELEASE_JOBS=6
+
+.. list-table:: Release 1.0 build of bd6fae6 (setup at SS, hold at the worst corner)
+   :header-rows: 1
+   :widths: 16 24 24 18 18
+
+   * - level
+     - sign-off with ``--record``
+     - release run
+     - setup
+     - hold
+   * - ``mee_slice``
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+     - +19.8 ps
+     - +9.2 ps
+   * - ``mee``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - +66.7 ps
+     - +12.7 ps
+   * - ``mee_eco``
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+     - +26.7 ps
+     - +12.7 ps
+
+The ECO added 295 cells (at most 300 allowed), removed 18 and moved none. The record gives the
+other figures of that build.
+
+The first release run (record "Release 1.0 run") signed off the slice and the base top, but not
+the ECO revision, which had added 354 cells and left one mutant of the bypass alive. Record "ECO
+revision: size and mutants closed" brought both within their bars before the build above.
+
+CI passed in 28.5 minutes beside the ECO's release run of that build, over its 20-minute aim,
+and the time on an idle machine was not measured (record "Release 1.0 run of both revisions").
