@@ -254,38 +254,61 @@ SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= 12
 RELEASE_JOBS ?= 6
 
+# Peak memory of each sign-off and release run, in $(BUILD)/memory/TARGET.txt
+watch_memory = python3 scripts/peak_memory.py --pid $$$$ --out $(BUILD)/memory/$@.txt &
+
 signoff-slice: $(BUILD)/mee_slice/6_final.def $(BUILD)/mee_slice/6_final.gds
-	signoff run signoff/mee_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+	$(watch_memory) signoff run signoff/mee_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 signoff-top: signoff-slice $(BUILD)/mee/6_final.def $(BUILD)/mee/6_final.gds $(SLICE_FINAL_VIEWS)
-	signoff run signoff/mee.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) -D slice_views=$(SLICE_VIEW_DIR)
+	$(watch_memory) signoff run signoff/mee.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) -D slice_views=$(SLICE_VIEW_DIR)
 
 signoff-eco: signoff-slice eco-metal-frozen-check $(BUILD)/mee_eco_metal/6_final.def \
 		$(BUILD)/mee_eco_metal/6_final.gds $(SLICE_FINAL_VIEWS)
-	signoff run signoff/mee_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) -D slice_views=$(SLICE_VIEW_DIR)
+	$(watch_memory) signoff run signoff/mee_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) -D slice_views=$(SLICE_VIEW_DIR)
 
 # The all-layer fallback, outside make signoff and make release
 signoff-eco-all-layer: signoff-slice eco-frozen-check $(BUILD)/mee_eco/6_final.def $(BUILD)/mee_eco/6_final.gds \
 		$(SLICE_FINAL_VIEWS)
-	signoff run signoff/mee_eco_all_layer.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) -D slice_views=$(SLICE_VIEW_DIR)
+	$(watch_memory) signoff run signoff/mee_eco_all_layer.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) \
+	  -D slice_views=$(SLICE_VIEW_DIR)
 
-signoff: signoff-top signoff-eco backend-checks eco-checks eco-metal-checks eco-bench-on-base handoff pictures \
+SIGNOFF_CHECKS := backend-checks eco-checks eco-metal-checks eco-bench-on-base handoff pictures \
 	$(foreach level,$(LEVELS),check-floorplan-$(level) scan-shift-$(level))
 
+signoff: signoff-top signoff-eco $(SIGNOFF_CHECKS)
+
 # RELEASE
-# The release bars on the same layouts, each level once its sign-off has recorded its figures
-release-slice: signoff-slice
-	signoff run signoff/mee_slice.toml --release -j $(RELEASE_JOBS) --out $(BUILD)/release/mee_slice
+# The release bars on the same layouts. A release run reads runs/signoff.csv without the file's
+# lock, so it waits for every record run that rewrites the file; the slice's may go beside its
+# sign-off only when that records nothing.
+release-slice: $(BUILD)/mee_slice/6_final.def $(BUILD)/mee_slice/6_final.gds \
+	$(if $(filter --record,$(SIGNOFF_FLAGS)),signoff-slice)
+	$(watch_memory) signoff run signoff/mee_slice.toml --release -j $(RELEASE_JOBS) --out $(BUILD)/release/mee_slice
 
 release-top: signoff-top
-	signoff run signoff/mee.toml --release -j $(RELEASE_JOBS) -D slice_views=$(SLICE_VIEW_DIR) \
+	$(watch_memory) signoff run signoff/mee.toml --release -j $(RELEASE_JOBS) -D slice_views=$(SLICE_VIEW_DIR) \
 	  --out $(BUILD)/release/mee
 
 release-eco: signoff-eco
-	signoff run signoff/mee_eco.toml --release -j $(RELEASE_JOBS) -D slice_views=$(SLICE_VIEW_DIR) \
+	$(watch_memory) signoff run signoff/mee_eco.toml --release -j $(RELEASE_JOBS) -D slice_views=$(SLICE_VIEW_DIR) \
 	  --out $(BUILD)/release/mee_eco
 
 release: signoff release-slice release-top release-eco
+
+# RUN ORDER
+# Each top-level sign-off or release run grows to about 13 GB, so on this 47 GB machine at most
+# two run at once, and none beside the slice's runs or the project's checks. The order holds only
+# among the targets of one make call, so a target named alone pulls in nothing more; under
+# make -k a failed check holds the top's runs back.
+PLANNED_RUNS := $(MAKECMDGOALS) \
+	$(if $(filter signoff release,$(MAKECMDGOALS)),signoff-slice signoff-top signoff-eco $(SIGNOFF_CHECKS)) \
+	$(if $(filter release,$(MAKECMDGOALS)),release-slice release-top release-eco)
+
+signoff-top signoff-eco signoff-eco-all-layer release-top release-eco: | \
+	$(filter signoff-slice release-slice $(SIGNOFF_CHECKS),$(PLANNED_RUNS))
+release-top release-eco: | $(filter signoff-top signoff-eco,$(PLANNED_RUNS))
+signoff-eco-all-layer: | $(filter signoff-top signoff-eco release-top release-eco,$(PLANNED_RUNS))
 
 # CI
 # The top's bench, coverage and mutant checks compile the top-level bench, which takes most of
