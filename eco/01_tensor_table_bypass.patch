@@ -96,7 +96,7 @@
    logic [63:0]       int_data;
    logic              entry_clk;
    logic              int_clk;
-@@ -195,9 +202,60 @@
+@@ -197,9 +204,60 @@
    end
  
    // TABLE DATA REGISTER
@@ -160,7 +160,7 @@
  
    mee_clock_gate u_entry_gate (
      .clk       (clk),
-@@ -208,7 +266,13 @@
+@@ -210,7 +268,13 @@
  
    always_ff @(posedge entry_clk) begin
      entry <= lookup_data;

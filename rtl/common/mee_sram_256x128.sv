@@ -1,6 +1,7 @@
 // Single-port 256x128 SRAM macro wrapper.
 module mee_sram_256x128 (
   input  logic          clk,
+  input  logic          test_en,     // scan_en | scan_mode
   input  logic          enable,
   input  logic          write,
   input  logic [7:0]   addr,
@@ -8,8 +9,20 @@ module mee_sram_256x128 (
   output logic [127:0]  rdata
 );
 
+  // CLOCK GATE
+  // The macro draws power on every clock edge, enabled or not. The gate takes the chip enable
+  // itself, so it is open in every access cycle.
+  logic macro_clk;
+
+  mee_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .test_en   (test_en),
+    .gated_clk (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (addr),

@@ -230,6 +230,7 @@ module mee_slice (
   mee_slice_round_keys u_round_keys (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .test_en        (test_en),
     .rk_valid       (rk_valid),
     .rk_slot        (rk_slot),
     .rk_round       (rk_round),

@@ -152,6 +152,7 @@ module mee_slice_keystream (
 
   mee_sram_128x64 u_buffer_low (
     .clk    (clk),
+    .test_en (test_en),
     .enable (buffer_enable),
     .write  (buffer_write),
     .addr   (buffer_address),
@@ -161,6 +162,7 @@ module mee_slice_keystream (
 
   mee_sram_128x64 u_buffer_high (
     .clk    (clk),
+    .test_en (test_en),
     .enable (buffer_enable),
     .write  (buffer_write),
     .addr   (buffer_address),

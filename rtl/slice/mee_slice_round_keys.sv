@@ -2,6 +2,7 @@
 module mee_slice_round_keys (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_en,          // scan_en | scan_mode
 
   // KEY INSTALL
   input  logic         rk_valid,
@@ -61,6 +62,7 @@ module mee_slice_round_keys (
   for (genvar part = 0; part < 3; part++) begin : g_part
     mee_sram_32x46 u_bank_a (
       .clk    (clk),
+      .test_en (test_en),
       .enable (write_a || read_a),
       .write  (write_a),
       .addr   (address_a),
@@ -70,6 +72,7 @@ module mee_slice_round_keys (
 
     mee_sram_32x46 u_bank_b (
       .clk    (clk),
+      .test_en (test_en),
       .enable (write_b || read_b),
       .write  (write_b),
       .addr   (address_b),

@@ -296,6 +296,7 @@ module mee_integrity #(
 
   mee_sram_256x128 u_mac_bank0 (
     .clk    (clk),
+    .test_en (test_en),
     .enable (mac_enable[0]),
     .write  (mac_write[0]),
     .addr   (mac_addr[0]),
@@ -305,6 +306,7 @@ module mee_integrity #(
 
   mee_sram_256x128 u_mac_bank1 (
     .clk    (clk),
+    .test_en (test_en),
     .enable (mac_enable[1]),
     .write  (mac_write[1]),
     .addr   (mac_addr[1]),

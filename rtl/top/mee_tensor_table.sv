@@ -157,6 +157,7 @@ module mee_tensor_table (
 
   mee_sram_256x64 u_bank0 (
     .clk    (clk),
+    .test_en (test_en),
     .enable (bank_enable[0]),
     .write  (bank_write[0]),
     .addr   (bank_addr[0]),
@@ -166,6 +167,7 @@ module mee_tensor_table (
 
   mee_sram_256x64 u_bank1 (
     .clk    (clk),
+    .test_en (test_en),
     .enable (bank_enable[1]),
     .write  (bank_write[1]),
     .addr   (bank_addr[1]),
