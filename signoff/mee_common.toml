@@ -263,3 +263,9 @@ sources.VSS = [
   ["M9", 437.08, 202.0], ["M9", 437.08, 203.6], ["M9", 437.08, 205.2], ["M9", 437.08, 206.8], ["M9", 437.08, 208.4], ["M9", 437.08, 210.0], ["M9", 437.08, 211.6], ["M9", 437.08, 213.2], ["M9", 437.08, 214.8], ["M9", 437.08, 216.4],
   ["M9", 480.28, 202.0], ["M9", 480.28, 203.6], ["M9", 480.28, 205.2], ["M9", 480.28, 206.8], ["M9", 480.28, 208.4], ["M9", 480.28, 210.0], ["M9", 480.28, 211.6], ["M9", 480.28, 213.2], ["M9", 480.28, 214.8], ["M9", 480.28, 216.4],
 ]
+
+# Release 1.2 draws at least 20% less than release 1.1 (205.8 mW) on the same workload, mode and
+# macro powers, with each slice counted at its own run's power
+[[goal]]
+figure = "power_mw"
+max = 164.6

@@ -69,5 +69,11 @@ workload = "test=workload"
 mode = "func"
 macro_mw = { fakeram_32x46 = 0.4, fakeram7_128x64 = 1.0 }
 
+# Release 1.2 draws at least 20% less than release 1.1 (44.33 mW) on the same workload, mode and
+# macro powers
+[[goal]]
+figure = "power_mw"
+max = 35.4
+
 [routing]
 top_layer = "M6"
