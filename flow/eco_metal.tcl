@@ -1190,13 +1190,14 @@ proc repair_setup {} {
 
 # A long net of the change whose far loads see too slow an edge gets a spare buffer half way
 proc repair_slew {} {
-  global reports buffered
+  global reports buffered mapped
   report_check_types -max_slew -violators > $reports/eco_metal_slew.rpt
   set file [open $reports/eco_metal_slew.rpt]
   set text [read $file]
   close $file
   set fixes 0
   set done [dict create]
+  set nets {}
   foreach line [split $text \n] {
     if {![string match *VIOLATED* $line] || ![regexp {^(\S+)} $line -> name]} {
       continue
@@ -1213,7 +1214,22 @@ proc repair_slew {} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
     }
-    set net [$iterm getNet]
+    lappend nets [$iterm getNet]
+  }
+
+  # Selects within the slew limit are split too. On the gated-SRAM base two selects of about
+  # fifty loads each, driven by an INVx2 at 160 to 210 ps, took 170 ps of the worst path and
+  # violated nothing, so the stage ended at -40 ps with the region's buffers unused.
+  dict for {item entry} $mapped {
+    set inst [[ord::get_db_block] findInst [lindex $entry 0]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [data_loads [$iterm getNet]]] > 16} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+
+  foreach net $nets {
     set driver [driver_inst $net]
     if {$driver eq "NULL" || [item_of [$driver getName]] eq "" || [dict exists $done [$net getName]]
         || [dict exists $buffered [$net getName]]} {
