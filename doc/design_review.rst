@@ -15,7 +15,9 @@ added here. The plan for spare cells and a metal-only ECO (release 1.1) was
 reviewed before work, and its findings are W1 to W4. The plan that completes
 release 1.1 (the metal-only bypass fixed in the base, and the release bars at
 every level) was reviewed the same way before it was filed, and its findings
-are Y1 to Y5.
+are Y1 to Y5. The plan for release 1.2 (power recovery in the release 1.1
+outline, with the testbench locked) was reviewed before it was filed, and its
+findings are P1 to P5.
 
 .. list-table::
    :header-rows: 1
@@ -381,6 +383,59 @@ are Y1 to Y5.
        ``eco_cells_added_or_moved``; the bench runs' outputs compared line by
        line before and after the cut, and the sign-off figures in record
        "Release 1.1: the metal-only bypass closed in the base"
+   * - P1
+     - high
+     - The Makefile never started three top-level sign-off runs, since each
+       release run waited for its record run. The memory stop came with two
+       top-level record runs, the slice's release run and the project's
+       checks side by side, so a cap of two top-level runs changes nothing.
+     - The Makefile orders the runs of one call: the top's and the ECO's
+       record runs wait for the slice's record and release runs and the
+       project's checks, and both release runs wait for both record runs.
+       Each run leaves its peak resident memory in ``build/memory/``.
+     - ``make -n -j 4 release`` and the release 1.2 build, whose record
+       gives each run's peak memory (record "Release 1.2: SRAM clock gating")
+   * - P2
+     - medium
+     - A stuck-at-1 mutant on an enable that only saves power changes no
+       output, and the top's proof that would set it aside times out. Each
+       one drawn survives against margins of one (27 of 30) and two (16 of
+       20), and the testbench is locked.
+     - Each SRAM's clock gate takes the macro's own chip-enable net, so no
+       expression is added to the draw. No other RTL lever was taken.
+     - sign-off's ``mutants`` check at both levels in the release 1.2 build
+       (record "Release 1.2: SRAM clock gating")
+   * - P3
+     - medium
+     - Moving the AR shape check behind the skid register puts it on
+       ``ar_good``, which runs through ``lookup_valid`` to the tensor table's
+       chip enable, now a clock gate's enable checked at the gate's clock
+       pin. The ID decode would lengthen ``ar_id_busy``, already the longest
+       check, and in release 1.0 three extra loads on one skid output cost
+       57 ps.
+     - The ID decode stays ahead of the register. The shape check was not
+       moved in release 1.2. The routed top's timing gives the tensor
+       table's gate enables +159.4 ps at SS, and the top's setup margin
+       before and after the power change is recorded.
+     - the top's routed timing and sign-off's ``slack`` check in record
+       "Release 1.2: SRAM clock gating"
+   * - P4
+     - low
+     - The instance table needs a release 1.1 build, and none may be at
+       hand. A clean build of e895475 stopped without the metal-only stage's
+       make rule, which came in 3a04d21.
+     - The clean release 1.1 build of e895475, finished with 3a04d21, was
+       still at hand, and its sign-off runs' ``power/instances.tsv`` gave
+       the table (``scripts/power_table.py``). The README names e4b0579 as
+       release 1.1's rebuild commit.
+     - the power table in record "Release 1.2: SRAM clock gating"
+   * - P5
+     - low
+     - The leakage column is almost all SRAM leakage. Standard-cell leakage
+       is about 0.07 mW a slice, so a Vt lever only spends margin.
+     - Vt is dropped from the levers.
+     - the power table by instance kind in record "Release 1.2: SRAM clock
+       gating"
 
 For B1, the workload run passes at 4.28 cycles a line with the top RTL that
 the specification describes. The earlier top RTL, without the dispatch limit,
