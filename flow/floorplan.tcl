@@ -45,6 +45,14 @@ if {$level eq "mee_slice"} {
     set rows [expr {round($core_height / $row_height)}]
     set tap_count [expr {$rows * (ceil($core_width / (2 * $tap_distance)) + 2)}]
   }
+  puts [format "floorplan: the starting utilization gives a core of %.3f x %.3f um" $core_width $core_height]
+  if {[info exists core_outline]} {
+    lassign $core_outline core_width core_height
+    set rows [expr {round($core_height / $row_height)}]
+    set tap_count [expr {$rows * (ceil($core_width / (2 * $tap_distance)) + 2)}]
+    puts [format "floorplan: fixed outline, starting utilization %.1f%%" \
+      [expr {100 * ($cell_area + $macro_area + $tap_count * $tap_area) / ($core_width * $core_height)}]]
+  }
 } else {
   # Width: the row of four slices with plain channels between them.
   # Height: the south strip, the slice row and the north strip.

@@ -1,5 +1,9 @@
 # FLOORPLAN
 set core_utilization 0.56                ;# cells, taps and macros over the core
+# The outline that the starting utilization gave at RTL freeze (die 125.28 x 124.74 um). Later
+# RTL keeps it, so that the top's floorplan does not move: the SRAM clock gates of release 1.2
+# grew the cells enough to step the derived core by a grid each way.
+set core_outline {123.12 122.58}
 set core_aspect 1.0                      ;# height over width
 set core_margin 1.08                     ;# four rows between die and core
 set tap_distance 25
