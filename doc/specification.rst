@@ -978,6 +978,41 @@ The clock tree stage swaps every gate for an ICGx2 before it builds the tree,
 because the ICGx1 gates gave edges of 61 ps into their branches on their own,
 over the 60 ps slew limit (record "Top clock tree and routing").
 
+Every SRAM wrapper also holds a gate (``u_clock_gate``) in front of the
+macro's clock pin, because the fakeram views charge their read energy on each
+clock edge whether the chip enable is high or not. The gate's enable is the
+wrapper's ``enable`` input, the same net that drives the macro's ``ce_in``, so
+the gate is open in every cycle that reads or writes the macro and adds no
+logic of its own. With the gate closed the macro's output holds its last
+value, where the simulation model of an ungated macro goes unknown. No result
+depends on the output in such a cycle: the round-key register loads the idle
+banks between waves, when no lane uses it. The gate's enable is checked at the
+gate's clock pin, which is earlier than the macro's by the gate's delay.
+
+.. list-table:: SRAM clock gates and the share of cycles they are open
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - macros
+     - gates
+     - enable
+   * - round keys, bank A (3 macros)
+     - 3
+     - ``write_a || read_a``, read in 6 of the 10 cycles of a wave
+   * - round keys, bank B (3 macros)
+     - 3
+     - ``write_b || read_b``, read in 5 of the 10 cycles of a wave
+   * - keystream buffer (2 macros)
+     - 2
+     - ``buffer_enable``, about 8 of the 16.67 cycles of a line
+   * - tensor table (2 macros)
+     - 2
+     - ``bank_enable[bank]``, lookups, writes and the initialization sweep
+   * - MAC table (2 macros)
+     - 2
+     - ``mac_enable[bank]``, reads of results, writes and the initialization
+       sweep
+
 Clock tree
 ----------
 
