@@ -33,9 +33,11 @@ set_input_delay {*}$core_reference -max 0 [get_ports scan_en]
 # SCAN OUTPUTS
 # Most of the top's scan outputs are driven straight by a slice's scan output, and the slice's
 # sign-off gives the top 560 ps of the period from that pin (its output budget of 0.56 ns in
-# signoff/mee_slice.toml). The tester's 400 ps left those paths about 170 ps of slack in the
-# layout, so nothing repaired them, and flat timing's port check read a share of 564.4 ps at
-# u_slice2/scan_out[8]. The layout therefore times the scan outputs against the slice's 560 ps,
-# which holds the top's wires and buffers behind the slices' pins to what that budget leaves;
-# sign-off's modes keep the tester's 400 ps.
-set_output_delay {*}$core_reference -max 560 $core_scan_out
+# signoff/mee_slice.toml), of which the tester takes 400. With the tester's 400 ps alone those
+# paths had about 170 ps of slack, so nothing repaired the top's wires behind the slices' pins,
+# and flat timing's port check read a share of 564.4 ps at u_slice2/scan_out[8]. The layout
+# therefore starts those paths at the slices' pins and holds the top's wires to what the budget
+# leaves after the tester and the uncertainty (130 ps). An output delay of 560 ps at the ports
+# would count the slice's own clock-to-output again: on the fixed slice outline of release 1.2
+# it read -8.9 ps at scan_out[118] with 51 ps of top wires.
+set_max_delay 560 -from [get_pins u_slice*/scan_out*] -to $core_scan_out

@@ -1190,7 +1190,7 @@ proc repair_setup {} {
 
 # A long net of the change whose far loads see too slow an edge gets a spare buffer half way
 proc repair_slew {} {
-  global reports buffered mapped
+  global reports buffered mapped tap_reach
   report_check_types -max_slew -violators > $reports/eco_metal_slew.rpt
   set file [open $reports/eco_metal_slew.rpt]
   set text [read $file]
@@ -1231,11 +1231,26 @@ proc repair_slew {} {
 
   foreach net $nets {
     set driver [driver_inst $net]
-    if {$driver eq "NULL" || [item_of [$driver getName]] eq "" || [dict exists $done [$net getName]]
-        || [dict exists $buffered [$net getName]]} {
+    if {$driver eq "NULL" || [dict exists $done [$net getName]] || [dict exists $buffered [$net getName]]} {
       continue
     }
     dict set done [$net getName] 1
+
+    # A base net whose slew the change's loads broke hands them to a buffer beside its driver.
+    # On the gated-SRAM release base two compare spares saw 261 and 263 ps (limit 260) on nets
+    # of base gates that the gate taps leave alone, being stronger than x1 or near.
+    if {[item_of [$driver getName]] eq ""} {
+      set loads [change_loads $net]
+      if {[llength $loads] == 0 || [[$driver getMaster] isBlock]} {
+        continue
+      }
+      set buffer [pick_buffer [center $driver] {spare_bypass_gatetap_* spare_bypass_tap_* spare_bypass_wire_* spare_g*} $tap_reach]
+      if {$buffer ne ""} {
+        splice $net $loads $buffer tap [center $driver]
+        incr fixes
+      }
+      continue
+    }
     set loads [data_loads $net]
     if {[llength $loads] == 0} {
       continue
