@@ -7,7 +7,12 @@ set hold_margin 6
 # On the extracted wires the route stage repairs hold that falls below half that margin: sign-off's
 # extraction read the slice's hold 2.4 ps worse than the flow's in release 1.1, and a top whose
 # routed hold stood at 0.1 ps would have left nothing for it.
-set route_hold_floor [expr {$hold_margin / 2.0}]
+if {![info exists route_hold_floor]} {
+  set route_hold_floor [expr {$hold_margin / 2.0}]
+}
+if {![info exists route_hold_margin]} {
+  set route_hold_margin $hold_margin
+}
 
 # REPORTS
 # One summary line a corner, written after each stage from the tree on

@@ -135,14 +135,14 @@ puts [format "route: extracted setup %.1f ps, hold %.1f ps, %d slew misses" $set
 # on the extracted parasitics, only the nets that it touched lose their
 # wires, and the router then completes them around the rest. Setup is
 # repaired to a margin of the level's settings, and hold below the floor
-# of backend.tcl to the hold margin.
+# to the route stage's hold margin (backend.tcl, or the level's settings).
 if {$setup_slack < $route_setup_margin || $hold_slack < $route_hold_floor || $slew_misses > 0} {
   remove_fillers
   global_route -start_incremental
   set before [layout_snapshot]
   repair_design
   repair_timing -setup -setup_margin $route_setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $route_hold_margin
   detailed_placement
   set touched [touched_nets $before]
   foreach net $touched {

@@ -79,3 +79,8 @@ set bank_gate_tap_master BUFx2_ASAP7_75t_L
 
 # ROUTING
 set route_setup_margin 25                ;# ps of setup that the route stage repairs to
+# Sign-off read the top's hold at +3.7 ps (scan_in[23] into the key load's first chain flop) after
+# the route stage had repaired to 6 ps, where release 1.1 stood at +12.1 ps. The top's route stage
+# therefore repairs hold to 12 ps, which only a handful of port paths needs.
+set route_hold_floor 12.0
+set route_hold_margin 12.0
