@@ -24,3 +24,12 @@ source constraints/mee_slice_interface.sdc
 # measured share, so that placement and repair see it: one output whose register stood 50 um
 # from the north edge missed by 12 ps at sign-off while the flow read 44 ps to spare.
 set_output_delay {*}$core_reference -max 640 $slice_outputs
+
+# INPUT BUDGETS OF THE LAYOUT
+# Sign-off holds the inputs to the top's measured shares as well, which the interface
+# constraints' 280 and 350 ps left unseen: with the SRAM clock gates the tree's mean arrival
+# moved 12 ps later, and xf_valid into the keystream's request gate, checked at the gate's early
+# clock pin, fell from +26.3 to +15.1 ps at sign-off.
+set_input_delay {*}$core_reference -max 730 [get_ports {core_rst_n rq_* rk_* bq_*}]
+set_input_delay {*}$core_reference -max 390 [get_ports res_ready]
+set_input_delay {*}$core_reference -max 700 $xf_inputs
