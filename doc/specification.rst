@@ -1311,18 +1311,19 @@ ECO"). The integration notes count the flops that stand behind a gate.
      - 37
      - 18.9 um
      - 40 (lattice), 520
-     - 13.6 um
+     - 13.9 um
      - 40 um
    * - top
      - 28
      - 28.9 um
-     - 44 (34 lattice, 3 beside cells, 7 in free room), 572
+     - 45 (35 lattice, 4 beside cells, 6 in free room), 585
      - 58.4 um
      - 60 um
 
 At the top the cells stand only in the 3.5 um south strip and the north
 strip, since the slices fill the row between them, so the top's clusters come
-to 1.6% of its placed cells. A slice's spares are 1.1% of its cells.
+to 1.55% of its placed cells. A slice's spares are 1.05% of its cells
+(release 1.2 build).
 
 The top also holds a bank for the functional ECO (the tensor-table version
 bypass), so that the change can be made as a metal-only stepping of the base.
@@ -1334,7 +1335,10 @@ counts and a quarter more, rounded up. That includes at least 13 LVT and 11
 SLVT logic cells, because in RVT the bypass's AO332 and AO21 select is about
 40 ps slower at SS than the paths' margins. The cones' own masters matter
 where repair resized a gate, because an AND2x2 that release 1.0 sized up to
-AND2x4 is an AND2x2 again in the change's netlist.
+AND2x4 is an AND2x2 again in the change's netlist. The cones are those of the
+current RTL: on the RTL with the SRAM clock gates, synthesis of the ECO
+revision maps them with OR3, OA33 and NAND2 cells and more NOR2 and INV cells,
+which the compare part now holds (146 cells against release 1.1's 118).
 
 .. list-table:: Bypass bank at the top
    :header-rows: 1
@@ -1352,8 +1356,8 @@ AND2x4 is an AND2x2 again in the change's netlist.
        spread evenly over the room that the floorplan kept beside the tensor
        table's read data
    * - compare
-     - 118
-     - 8
+     - 146
+     - 10
      - AO32, AO221, AO33, OR5 and others, at the placed middle of the
        registers and gates that each compare of the change reads
    * - tap
@@ -1543,7 +1547,10 @@ The figures come from the release run (record "Release 1.0 run of both
 revisions"). Release 1.1 adds spare cells and counts 48,800 placed cells a
 slice (48,280 without spares) and 36,933 at the top (35,793 without spares),
 232,133 in all (228,913 without spares), with the same synthesized counts
-(record "Release 1.1: the metal-only bypass closed in the base"). The placed
+(record "Release 1.1: the metal-only bypass closed in the base"). Release 1.2
+counts 49,846 placed cells a slice and 38,982 at the top, 238,366 in all (record
+"Release 1.2: SRAM clock gating"); the top's 2,000 more come mostly from its
+route stage's hold repair to 12 ps. The placed
 counts add taps, port buffers, the clock tree and the buffers of placement,
 hold and slew repair. The ECO's synthesized count is that of the changed
 RTL; in release 1.0 its layout added 295 cells to the base's routed top and
