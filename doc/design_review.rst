@@ -414,9 +414,12 @@ findings are P1 to P5.
        check, and in release 1.0 three extra loads on one skid output cost
        57 ps.
      - The ID decode stays ahead of the register. The shape check was not
-       moved in release 1.2. The routed top's timing gives the tensor
-       table's gate enables +159.4 ps at SS, and the top's setup margin
-       before and after the power change is recorded.
+       moved in release 1.2, because the top's setup margin rose without it
+       (release 1.1 +18.5 ps, release 1.2 in the record). The routed top of
+       the release build gives the tensor table's gate enables +183.1 ps at
+       SS in the layout constraints, on the path from ``slot_loaded``
+       through ``ar_good``, so the room that such a move would need is
+       recorded for a later release.
      - the top's routed timing and sign-off's ``slack`` check in record
        "Release 1.2: SRAM clock gating"
    * - P4

@@ -222,10 +222,10 @@ in the netlist or the DEF by that prefix.
   so a spare flop used for logic stays in its chain and shifts like any
   other flop.
 
-  In the layouts of the release 1.1 completion (record "Release 1.1: the
-  metal-only bypass closed in the base"), all 40 cluster flops of a slice
-  run free. At the top, 30 of the 44 cluster flops run free and 14 stand
-  behind a gate, for clusters with no free-running register within 60 um:
+  In the layouts of release 1.2 (record "Release 1.2: SRAM clock gating"),
+  all 40 cluster flops of a slice run free. At the top, 32 of the 45 cluster
+  flops run free and 13 stand behind a gate, for clusters with no
+  free-running register within 60 um:
 
   .. list-table:: Top-level cluster flops behind a clock gate
      :header-rows: 1
@@ -235,30 +235,30 @@ in the netlist or the DEF by that prefix.
        - flops
        - clusters
      * - ``u_integrity.u_queued_gate.u_icg``
-       - 5
-       - g16_2, p411_158, p419_215, p421_2, p479_2
+       - 3
+       - p411_158, p421_2, p479_2
      * - ``u_integrity.u_mac_gate.u_icg``
-       - 2
-       - g16_5, g16_6
+       - 3
+       - g16_2, g16_5, g16_6
      * - ``u_integrity.u_result_gate.u_icg``
        - 2
        - g12_2, p361_2
      * - ``u_read_path.u_mc_r.u_main_gate.u_icg``
        - 2
        - g8_0, g9_0
-     * - ``u_controller_port.u_aw.u_out_gate.u_icg``
-       - 1
-       - p133_1
      * - ``u_read_path.u_noc_r.g_entry[2].u_gate.u_icg``
        - 1
-       - p354_219
+       - p374_219
+     * - ``u_tensor_table.u_int_gate.u_icg``
+       - 1
+       - p3_2
      * - ``u_write_path.u_return_gate.u_icg``
        - 1
        - g10_0
 
-  Two flops on free-running leaves stand over 60 um from their clusters
-  (p3_2 and p61_2, in free room of the south strip, 158 and 132 um from the
-  nearest register).
+  Two flops on free-running leaves stand over 60 um from their registers
+  (p130_1 and p61_2, in free room of the south strip, 132 and 174 um from the
+  nearest free-running register).
 
 Power
 =====
