@@ -6,6 +6,37 @@ Walhalla-MEE is handed over as two revisions, the base and the ECO revision ``me
 each release is signed off at every level (``mee_slice``, ``mee`` and ``mee_eco``) from one clean
 build. The figures below name the run that made them, and the run records hold the reports.
 
+Release 1.2
+===========
+
+Release 1.2 recovers power in release 1.1's outlines, pins and port budgets, with the sign-off
+testbenches, their vectors and the ECO's testbench patch unchanged. Each SRAM's clock runs
+through a clock gate in its wrapper, enabled by the macro's own chip-enable net, because the
+macro views charge their read energy on every clock edge. The slice draws 33.96 mW (release 1.1:
+44.33 mW) and the top 157.75 mW (205.76 mW), both 23% lower, in the clean build of commit 2816532
+(record "Release 1.2: SRAM clock gating").
+
+The new RTL needed five layout fixes to keep release 1.1's margins:
+
+- The slice's outline is fixed at release 1.1's, since the new cells stepped the derived core
+  past the die-area goal.
+- The bypass bank's compare part holds the masters that the change's cones now need (146 cells).
+- The metal-only stage splits the change's selects over the region's buffers whether or not they
+  break the slew limit, and hands the change's loads on a base net to a buffer beside its driver
+  when they break it.
+- The top's layout constraints time the scan outputs from the slices' pins, and its route stage
+  repairs hold to 12 ps.
+- The slice's layout constraints take sign-off's measured input budgets.
+
+Setup margins rose to +29.3 ps (slice), +30.8 ps (top) and +29.8 ps (metal-only ECO), and hold
+margins stand at +8.9 ps (slice) and +15.1 ps (top), against release 1.1's +26.3, +18.5, +17.8,
++9.0 and +12.1 ps. ``make -j 4 release`` now orders its sign-off runs so that no top-level run
+overlaps the slice's runs or the project's checks and at most two overlap each other, and each run
+leaves its peak resident memory in ``build/memory/``.
+
+Open after release 1.2: the all-layer fallback adds 361 cells against its goal of 300, and four of
+the top's 30 drawn mutants survive, exactly at the bar.
+
 Release 1.1
 ===========
 

@@ -1452,7 +1452,11 @@ thus counts about 2.9 mW from its view and 0.4 mW more, so the drop analysis dra
 than the table alone, which is on the safe side. Cell power comes from the workload's switching
 activity, and the top counts each slice at its own run's power.
 
-.. list-table:: Power by group in the release 1.1 build of commit e895475, mW, leakage counted in each group
+From release 1.2 on, power on release 1.1's workload, mode and macro powers must stay at
+least 20% below release 1.1: at most 35.4 mW a slice and 164.6 mW at the top and in the ECO
+revision (``power_mw`` goals of the sign-off configurations).
+
+.. list-table:: Power by group, mW, leakage counted in each group (release 1.1: build of e895475; release 1.2: build of 2816532)
    :header-rows: 1
    :widths: 16 12 12 14 12 12 10
 
@@ -1463,25 +1467,41 @@ activity, and the top counts each slice at its own run's power.
      - macros
      - leakage
      - total
-   * - slice
+   * - slice, release 1.1
      - 2.23
      - 5.54
      - 9.28
      - 27.28
      - 1.10
      - 44.33
-   * - top
+   * - slice, release 1.2
+     - 2.21
+     - 5.45
+     - 9.43
+     - 16.87
+     - 1.11
+     - 33.96
+   * - top, release 1.1
      - 2.17
      - 3.56
      - 3.33
      - 196.69
      - 0.56
      - 205.76
+   * - top, release 1.2
+     - 2.25
+     - 3.55
+     - 3.35
+     - 148.61
+     - 0.55
+     - 157.75
 
-In a slice the worst drop stands at a macro's supply pins: 0.85% (VDD) at a round-key macro.
-The top's macros are its four slices (each counted at its own run's 44.33 mW) and its four SRAMs
-(19.4 mW), and its worst drop stands at a slice's pins too: 1.53% on VSS at ``u_slice2`` and
-1.36% on VDD at ``u_slice3``. The metal-only ECO revision draws 205.79 mW with the same drops.
+The SRAM clock gates cut a slice's macro power by 10.4 mW and the top's own four macros by
+6.6 mW, since each macro now draws its internal energy only in the cycles that access it. In a
+slice the worst drop stands at a macro's supply pins: 0.55% (VDD) at a round-key macro. The
+top's macros are its four slices (each counted at its own run's 33.96 mW) and its four SRAMs, and
+its worst drop stands at a slice's pins too: 1.18% on VSS at ``u_slice2`` and 1.04% on VDD at
+``u_slice3``. The metal-only ECO revision draws 157.77 mW with the same drops.
 The figures rest on the typical-only SRAM views and on the assumed bump map of the integration
 notes, so they are estimates.
 
