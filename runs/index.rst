@@ -298,3 +298,57 @@ it in a whole run with ``--record``, and later runs are held within 2% of it.
      - 0
      - 0
      - 5,412
+   * - `2026-12-27-release-1.2.rst <2026-12-27-release-1.2.rst>`_
+     - mee
+     - first release build of c897927, stopped after the layouts: routed base at the flow's extraction
+     - -8.9
+     - -11.2
+     - -
+     - -
+     - -
+     - -
+   * - `2026-12-27-release-1.2.rst <2026-12-27-release-1.2.rst>`_
+     - mee_slice
+     - development build of 16aa74b: sign-off, all checks but record passed
+     - +15.1
+     - 0
+     - +9.0
+     - -
+     - 0
+     - -
+   * - `2026-12-27-release-1.2.rst <2026-12-27-release-1.2.rst>`_
+     - mee
+     - development build of 16aa74b: sign-off timing only
+     - +60.3
+     - 0
+     - +3.7
+     - -
+     - -
+     - -
+   * - `2026-12-27-release-1.2.rst <2026-12-27-release-1.2.rst>`_
+     - mee_slice
+     - release build of 2816532: sign-off SIGNOFF PASS; release run SIGNOFF PASS
+     - +29.3
+     - 0
+     - +8.9
+     - -
+     - 0
+     - 8,237
+   * - `2026-12-27-release-1.2.rst <2026-12-27-release-1.2.rst>`_
+     - mee
+     - release build of 2816532: sign-off SIGNOFF PASS; release run SIGNOFF PASS
+     - +30.8
+     - 0
+     - +15.1
+     - -
+     - 0
+     - 5,616
+   * - `2026-12-27-release-1.2.rst <2026-12-27-release-1.2.rst>`_
+     - mee_eco
+     - release build of 2816532: metal-only ECO, sign-off SIGNOFF PASS, release run SIGNOFF PASS
+     - +29.8
+     - 0
+     - +15.1
+     - -
+     - 0
+     - 5,616
