@@ -394,6 +394,13 @@ such a move would need is on the tensor table's new gate enables: +183.1 ps at S
 top's layout constraints (``scripts/gate_timing.tcl``), on the path from
 ``u_key_install.slot_loaded[0]`` through ``ar_good`` to bank 0's gate.
 
+CI
+--
+
+A clean clone of commit 7f3ae7d with an empty HOME passed ``.ci/run`` on an idle machine in
+11 min 53 s (top 7:16, ECO 4:43, slice 11:50, flow 3:35, side by side), against release 1.1's
+15.2 minutes and the 20-minute aim.
+
 What stays open or was not checked
 ----------------------------------
 
