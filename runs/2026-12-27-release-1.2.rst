@@ -404,6 +404,9 @@ A clean clone of commit 7f3ae7d with an empty HOME passed ``.ci/run`` on an idle
 What stays open or was not checked
 ----------------------------------
 
+The two misses, the fallback's cell count and the release's start, stand in ``signoff/pending``
+with their figures and reasons.
+
 - The all-layer fallback adds 361 cells against its goal of 300. Its stage's routed setup is
   -12.1 ps before its repair, on a base path from ``u_integrity.update[73]`` whose INVx1 the
   change loads (130 ps of slew), with three of the base's hold buffers on it, and the repair adds

@@ -299,6 +299,24 @@ it in a whole run with ``--record``, and later runs are held within 2% of it.
      - 0
      - 5,412
    * - `2026-12-27-release-1.2.rst <2026-12-27-release-1.2.rst>`_
+     - mee_eco_metal
+     - development build of b1dbf09: metal-only stage, selects left unsplit
+     - -40.2
+     - -40.2
+     - +13.5
+     - -
+     - -
+     - -
+   * - `2026-12-27-release-1.2.rst <2026-12-27-release-1.2.rst>`_
+     - mee_eco_metal
+     - development build of d71114c: metal-only stage, selects split over the region's buffers
+     - +6.3
+     - 0
+     - +13.5
+     - -
+     - -
+     - -
+   * - `2026-12-27-release-1.2.rst <2026-12-27-release-1.2.rst>`_
      - mee
      - first release build of c897927, stopped after the layouts: routed base at the flow's extraction
      - -8.9
