@@ -399,7 +399,8 @@ CI
 
 A clean clone of commit 7f3ae7d with an empty HOME passed ``.ci/run`` on an idle machine in
 11 min 53 s (top 7:16, ECO 4:43, slice 11:50, flow 3:35, side by side), against release 1.1's
-15.2 minutes and the 20-minute aim.
+15.2 minutes and the 20-minute aim. After the pending rows were added, a clean clone of 87e86d9
+passed the same way in 10 min 45 s (top 7:20, ECO 4:40, slice 10:43, flow 3:48).
 
 What stays open or was not checked
 ----------------------------------
