@@ -415,8 +415,11 @@ class Engine:
         if not entry.open:
             return SLVERR if result.respond else None
 
+        # In an open read pass the poison bit marks a line counted without being folded
         if result.fold:
             mac.fold ^= result.value
+        elif not entry.write_mode:
+            entry.poison = False
         entry.lines -= 1
 
         # Close
@@ -424,8 +427,8 @@ class Engine:
             if entry.write_mode:
                 mac.reference = mac.fold
                 entry.version += 1
-            elif mac.fold == mac.reference:
-                entry.poison = False
+            else:
+                entry.poison = mac.fold != mac.reference or not entry.poison
 
         if not result.respond:
             return None
@@ -436,4 +439,4 @@ class Engine:
     def poison_query(self, tensor):
         """Return (poison, open); poison is final only when open is False."""
         entry = self.tensors[tensor]
-        return entry.poison, entry.open
+        return entry.poison or entry.open, entry.open

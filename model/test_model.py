@@ -380,6 +380,34 @@ class PassProtocol(unittest.TestCase):
         self.assertEqual(plaintext[3], plaintext_line(3))
         self.assertEqual(self.engine.poison_query(TENSOR), (True, False))
 
+    def test_unfolded_read_of_a_refused_line_keeps_poison(self):
+        bad_index = 2
+        results = [self.open_pass(0)]
+        for index, address in enumerate(LINE_ADDRESSES):
+            strobes = [0xFFFF, 0x00FF, 0xFFFF, 0xFFFF] if index == bad_index else None
+            outcome = self.engine.write_request(index, address, line_user(), plaintext_line(index),
+                                                strobes=strobes)
+            self.memory[address] = outcome.data
+            results.append(outcome.result)
+        for result in results:
+            self.engine.integrate(result)
+        self.assertEqual(self.engine.poison_query(TENSOR), (True, False))
+
+        # The reference and the read fold both leave the refused line out
+        self.read_pass(interleaved=(bad_index,))
+        self.assertEqual(self.engine.poison_query(TENSOR), (True, False))
+
+        # A read pass over only the other lines clears poison
+        results = [self.open_pass(1, count=len(LINE_ADDRESSES) - 1)]
+        for index, address in enumerate(LINE_ADDRESSES):
+            if index != bad_index:
+                outcome = self.engine.read_request(index, address, line_user(), self.memory[address])
+                results.append(outcome.result)
+        for result in results:
+            self.assertEqual(self.engine.poison_query(TENSOR), (True, True))
+            self.engine.integrate(result)
+        self.assertEqual(self.engine.poison_query(TENSOR), (False, False))
+
     def test_second_write_pass_uses_new_version(self):
         self.write_pass()
         first = dict(self.memory)

@@ -38,10 +38,12 @@ module mee_integrity #(
   input  logic [3:0]       b_count
 );
 
-  // A result that is not folded is kept with a zero value, so the fold is a plain XOR
+  // A result that is not folded is kept with a zero value, so the fold is a plain XOR, and is
+  // marked, so that a read pass that counts it cannot clear poison
   typedef struct packed {
     logic        b;
     logic        error;
+    logic        unfolded;
     logic [8:0]  tensor;
     logic [7:0]  id;
     logic [63:0] value;
@@ -129,6 +131,7 @@ module mee_integrity #(
       if (grant[slice]) begin
         result.b <= res_b[slice];
         result.error <= res_error[slice];
+        result.unfolded <= !res_fold[slice];
         result.tensor <= res_tensor[slice];
         result.id <= res_noc_id[slice];
         result.value <= res_fold[slice] ? res_value[slice] : 64'd0;
@@ -189,7 +192,12 @@ module mee_integrity #(
   assign closing = int_entry_last;
   assign version_next = int_entry[63:16] + 48'd1;
   assign version = (closing & write_mode) ? version_next : int_entry[63:16];
-  assign poison = (closing & !write_mode) ? mismatch : int_entry[0];
+  // In an open read pass the poison bit falls when a result is counted without being folded, and
+  // the close then keeps poison whatever the fold. The open writes it high, and a poison query
+  // reports an open pass as poisoned.
+  assign poison = write_mode ? int_entry[0]
+                : closing    ? mismatch | !int_entry[0] | update.unfolded
+                :              int_entry[0] & !update.unfolded;
 
   assign int_update_valid = stage3_valid & in_pass;
   assign int_update_tensor = update.tensor;

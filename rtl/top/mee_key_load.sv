@@ -37,18 +37,18 @@ module mee_key_load (
   always_ff @(posedge key_clk) begin
     if (!key_rst_n) begin
       word_count <= 2'd0;
-      held_slot <= 2'd0;
     end else if (accept) begin
       word_count <= word_count + 2'd1;
-      held_slot <= key_load_slot;
     end
   end
 
-  // The held key has no reset because the core reads it only while request_q is high, and a
-  // later load shifts all four words anew.
+  // The held key and slot have no reset. The core may still copy them for a few core cycles after
+  // a key reset has lowered request_q, so they change only with a word taken on the port, and the
+  // port stays closed until the acknowledge of that copy has been seen.
   always_ff @(posedge key_clk) begin
     if (accept) begin
       held_key <= {held_key[95:0], key_load_data};
+      held_slot <= key_load_slot;
     end
   end
 
@@ -77,7 +77,10 @@ module mee_key_load (
 
   // CORE SIDE HANDSHAKE
   // The acknowledge stays high until the copied key is installed and the request has fallen,
-  // so no second key can be offered while one is pending.
+  // so no second key can be offered while one is pending. A core reset drops the pending key
+  // but clears the acknowledge only once the request is seen low, so the key side never sees
+  // the acknowledge fall while the core still sees its request, and the core never copies one
+  // request twice.
   mee_sync u_request_sync (
     .clk      (core_clk),
     .async_in (request_q),
@@ -88,7 +91,7 @@ module mee_key_load (
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      acknowledge_q <= 1'b0;
+      acknowledge_q <= acknowledge_q & request_seen;
       key_pending <= 1'b0;
       key_slot <= 2'd0;
     end else if (take_key) begin

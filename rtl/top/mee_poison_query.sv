@@ -53,7 +53,9 @@ module mee_poison_query (
       read_tensor <= req_tensor;
     end
     if (reading && !resp_valid) begin
-      resp_poison <= read_poison;
+      // While a read pass is open the entry's bit marks unfolded lines, so the query reads open
+      // passes as poisoned
+      resp_poison <= read_poison | read_open;
       resp_open <= read_open;
     end
   end
