@@ -39,28 +39,29 @@ set placed_cells_estimate 36341
 
 # Bypass bank: for each master, the larger count of release 1.0's ECO stage (its added cells,
 # with the threshold voltages that repair gave them) and of the change's synthesized cones, with a
-# quarter more, rounded up. The cones are those of the current RTL: release 1.2's added OR3, OA33,
-# NAND2 and more NOR2 and INV, which the compare part now holds. Cells that stood in the ECO region form its region part, the rest its
-# compare part, and its buffers off the region the wire buffers. The region part also holds 16
-# BUFx4 for the bypass's four selects of about fifty loads each, which release 1.0 drove with
-# gates that repair had sized up.
+# quarter more, rounded up, in the part where the stage used it. The cones are those of the
+# current RTL. Cells that stood in the ECO region form its region part, the rest its compare
+# part, and its buffers off the region the wire buffers. The region part also holds 16 BUFx4 for
+# the bypass's four selects of about fifty loads each, which release 1.0 drove with gates that
+# repair had sized up.
 set bank_region {
   AND2x2_ASAP7_75t_R 3 AND2x4_ASAP7_75t_R 2 AND2x4_ASAP7_75t_SL 2 AND3x1_ASAP7_75t_R 2
   AND3x1_ASAP7_75t_SL 3 AND3x4_ASAP7_75t_L 2 AND3x4_ASAP7_75t_SL 2 AND4x1_ASAP7_75t_L 2
-  AND4x1_ASAP7_75t_R 15 AND4x1_ASAP7_75t_SL 3 AND5x1_ASAP7_75t_L 7 AND5x1_ASAP7_75t_R 13
+  AND4x1_ASAP7_75t_R 18 AND4x1_ASAP7_75t_SL 3 AND5x1_ASAP7_75t_L 7 AND5x1_ASAP7_75t_R 13
   AND5x1_ASAP7_75t_SL 2 AO21x1_ASAP7_75t_R 67 AO21x2_ASAP7_75t_R 2 AO21x2_ASAP7_75t_SL 2
   AO32x1_ASAP7_75t_R 3 AO332x1_ASAP7_75t_L 7 AO332x1_ASAP7_75t_R 62 AO332x1_ASAP7_75t_SL 2
-  AOI211x1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 65 INVx2_ASAP7_75t_SL 2 INVx4_ASAP7_75t_SL 2
-  NOR2x1_ASAP7_75t_R 2 OA21x2_ASAP7_75t_R 2 OR2x2_ASAP7_75t_R 2
+  AOI211x1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 67 INVx2_ASAP7_75t_SL 2 INVx4_ASAP7_75t_SL 2
+  NOR2x1_ASAP7_75t_R 2 OA21x2_ASAP7_75t_R 2 OR2x2_ASAP7_75t_R 3
   BUFx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_R 2 BUFx3_ASAP7_75t_R 2 BUFx4_ASAP7_75t_R 8 BUFx4_ASAP7_75t_L 8
 }
 set bank_compare {
-  AND2x2_ASAP7_75t_R 3 AND3x1_ASAP7_75t_R 1 AND5x1_ASAP7_75t_L 3 AND5x1_ASAP7_75t_R 6
-  AO21x1_ASAP7_75t_R 4 AO221x1_ASAP7_75t_R 13 AO32x1_ASAP7_75t_L 2 AO32x1_ASAP7_75t_R 49
+  AND2x2_ASAP7_75t_R 3 AND3x1_ASAP7_75t_R 3 AND5x1_ASAP7_75t_L 3 AND5x1_ASAP7_75t_R 7
+  AO21x1_ASAP7_75t_R 4 AO221x1_ASAP7_75t_R 13 AO32x1_ASAP7_75t_L 2 AO32x1_ASAP7_75t_R 53
   AO33x2_ASAP7_75t_L 2 AO33x2_ASAP7_75t_R 10 INVx1_ASAP7_75t_R 15 INVx1_ASAP7_75t_SL 2
-  INVx2_ASAP7_75t_SL 1 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_R 10 OA21x2_ASAP7_75t_R 3
-  OA33x2_ASAP7_75t_R 2 OR2x2_ASAP7_75t_L 3 OR2x2_ASAP7_75t_R 3 OR3x1_ASAP7_75t_R 3
-  OR5x1_ASAP7_75t_R 7 OR5x1_ASAP7_75t_SL 2
+  INVx2_ASAP7_75t_SL 1 NAND2x1_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 10
+  OA21x2_ASAP7_75t_R 3 OA33x2_ASAP7_75t_R 2 OR2x2_ASAP7_75t_L 3 OR2x2_ASAP7_75t_R 3
+  OR3x1_ASAP7_75t_R 3 OR4x1_ASAP7_75t_R 3 OR5x1_ASAP7_75t_L 2 OR5x1_ASAP7_75t_R 7
+  OR5x1_ASAP7_75t_SL 2
 }
 set bank_wire {
   BUFx2_ASAP7_75t_L 4 BUFx2_ASAP7_75t_R 7 BUFx3_ASAP7_75t_L 2 BUFx3_ASAP7_75t_R 9
