@@ -10,6 +10,8 @@ module mee_tb;
   localparam int  CORE_RESET_CYCLES = 8;
   localparam int  KEY_RESET_CYCLES  = 4;
   localparam real KEY_PERIOD_NS     = 5.0;
+  localparam real FAST_KEY_PERIOD_NS = 2.0;   // above the specified key_clk, for one reset_key step
+  localparam int  RESET_CORE_WATCHDOG = 60000;
   localparam int  KEYSTREAM_BOUND   = 29;
   localparam int  READ_BEAT_BOUND   = 6;
   localparam real LINE_RATE_BOUND   = 5.0;
@@ -19,6 +21,7 @@ module mee_tb;
 
   real  period_ns     = 1.0;
   real  key_offset_ns = 1.37;                // keeps key_clk edges off the core_clk grid
+  real  key_period_ns = KEY_PERIOD_NS;
   logic core_clk      = 1'b0;
   logic key_clk       = 1'b0;
 
@@ -29,7 +32,7 @@ module mee_tb;
 
   initial begin
     #(key_offset_ns);
-    forever #(KEY_PERIOD_NS / 2.0) key_clk = ~key_clk;
+    forever #(key_period_ns / 2.0) key_clk = ~key_clk;
   end
 
   int cycle     = 0;
@@ -236,7 +239,8 @@ module mee_tb;
       model.version = p.version;
       p.final_poison = 1;
     end else begin
-      p.final_poison = p.fold != model.reference;
+      // A read line counted but not folded keeps poison, even where the reference left the line out
+      p.final_poison = p.fold != model.reference || p.read_unfolded;
     end
     state = close_state(p);
     if (state != null) begin
@@ -489,11 +493,13 @@ module mee_tb;
     end else begin
       if (t.cipher_seen != 4'hf)
         return;
-      hashable = !t.interleaved;
+      hashable = !t.interleaved && !(t.read_error_beat inside {[0:3]});
     end
     if (hashable && !t.resolved)
       return;
     t.value_known = 1;
+    if (!t.write && !hashable)
+      p.read_unfolded = 1;
     if (hashable) begin
       value = line_value(key_hashes[t.key_id], line_mask(key_schedules[t.key_id], t.tensor, t.version, t.line()),
                          t.cipher, t.line(), t.version);
@@ -1168,6 +1174,7 @@ module mee_tb;
         1: if (key_load_valid && key_load_ready) begin
              if (key_current.words == 0)
                key_current.first_word_cycle = key_cycle;
+             key_current.word_core_cycle[key_current.words] = cycle;
              key_current.words++;
              if (key_current.words == 4) begin
                slots[key_current.slot].pending = key_current.key_id;
@@ -1189,6 +1196,7 @@ module mee_tb;
                slots[key_current.slot].set(key_current.key_id);
              slots[key_current.slot].pending = NO_KEY;
              key_current.end_cycle = key_cycle;
+             key_current.end_core_cycle = cycle;
              key_end_cycle = cycle;
              key_current.done = 1;
              key_current = null;
@@ -1665,7 +1673,7 @@ module mee_tb;
 
   task automatic key_reset(int cycles = KEY_RESET_CYCLES);
     key_rst_n = 1'b0;
-    #(KEY_PERIOD_NS * cycles);
+    #(key_period_ns * cycles);
     key_rst_n = 1'b1;
   endtask
 
@@ -2057,6 +2065,22 @@ module mee_tb;
       @(posedge key_clk);
     if (job.words == 0)
       fail($sformatf("first key word of slot %0d not taken", slot));
+  endtask
+
+  // One read on each key slot, checked against the key that the slot model holds for it
+  task automatic read_every_slot(int tensor, int index);
+    Txn reads [$];
+    Txn t;
+    for (int slot = 0; slot < 4; slot++) begin
+      t = line_read(tensor, 2'(slot), line_of(tensor, 4 * index + slot));
+      reads.push_back(t);
+      issue(t);
+    end
+    foreach (reads[i]) begin
+      wait_done(reads[i]);
+      if (reads[i].done && !reads[i].forward)
+        bench_fault($sformatf("%s: the slot model holds no key for slot %0d", reads[i].describe(), i));
+    end
   endtask
 
   // WORKLOAD
@@ -2486,9 +2510,15 @@ module mee_tb;
 
   task automatic test_controller();
     bit [33:0] lines [$];
+    bit [33:0] whole [$];
     Pass       p;
     Txn        cfg;
     Txn        t;
+    Txn        first;
+    Txn        second;
+    int        start;
+    bit        poison;
+    bit        open;
 
     bring_up();
     load_key(2'd0, rng_test.next128());
@@ -2609,6 +2639,86 @@ module mee_tb;
       wait_closed(p);
     read_pass(65, 2'd0, lines, p);
     expect_outcome(p, 0, "pass written one line at a time");
+
+    // A line that the reference left out for a bad strobe, read back with a controller error
+    lines_of(69, 0, 4, lines);
+    cfg = packet(69, 2'd0, 2'd0, 4);
+    issue(cfg);
+    foreach (lines[i]) begin
+      t = line_write(69, 2'd0, lines[i]);
+      if (i == 2)
+        t.wstrb[1] = 16'h00ff;
+      issue(t);
+    end
+    wait_taken(cfg);
+    if (cfg.pass != null)
+      wait_closed(cfg.pass);
+    open_pass(69, 2'd0, 0, 4, p);
+    t = line_read(69, 2'd0, lines[2]);
+    t.read_error_beat = 2;
+    issue(t);
+    wait_done(t);
+    wait_cycles(40);
+    query(69, poison, open);
+    if (poison != 1 || open != 1)
+      fail($sformatf("tensor 69 in a read pass after a line counted without being folded: poison %0d open %0d",
+                     poison, open));
+    foreach (lines[i])
+      if (i != 2)
+        issue(line_read(69, 2'd0, lines[i]));
+    if (p != null)
+      wait_closed(p);
+    expect_outcome(p, 1, "controller error on a line that the reference left out");
+
+    // Two lines with bad strobes, read back on one slice with their beats interleaved
+    lines_of(77, 0, 4, lines);
+    cfg = packet(77, 2'd1, 2'd0, 4);
+    issue(cfg);
+    foreach (lines[i]) begin
+      t = line_write(77, 2'd1, lines[i]);
+      if (i % 2 == 1)
+        t.wstrb[i - 1] = 16'hfff0;
+      issue(t);
+    end
+    wait_taken(cfg);
+    if (cfg.pass != null)
+      wait_closed(cfg.pass);
+    open_pass(77, 2'd1, 0, 4, p);
+    for (int index = 0; index < 4; index += 2) begin
+      t = line_read(77, 2'd1, lines[index]);
+      issue(t);
+      wait_done(t);
+    end
+
+    // Slices are taken in rotation, so three reads outside the pass put the second line on the
+    // slice of the first. The controller holds both until they are due together.
+    mc_hold = 1;
+    mc_interleave = 1;
+    first = line_read(77, 2'd1, lines[1]);
+    issue(first);
+    for (int index = 0; index < 3; index++)
+      issue(line_read(89, 2'd1, line_of(89, index)));
+    second = line_read(77, 2'd1, lines[3]);
+    issue(second);
+    start = cycle;
+    while (!second.mc_seen && cycle - start < 500)
+      @(posedge core_clk);
+    wait_cycles(mc_latency_max + 1);
+    mc_hold = 0;
+    if (p != null)
+      wait_closed(p);
+    wait_idle();
+    mc_interleave = 0;
+    if (!first.interleaved || !second.interleaved)
+      bench_fault($sformatf("the two lines with bad strobes were not interleaved (controller IDs %02h and %02h)",
+                            first.mc_id, second.mc_id));
+    expect_outcome(p, 1, "interleaved lines that the reference left out");
+
+    // The whole lines alone, with the count set to match
+    whole.push_back(lines[0]);
+    whole.push_back(lines[2]);
+    read_pass(77, 2'd1, whole, p);
+    expect_outcome(p, 0, "read pass over the whole lines");
   endtask
 
   // MALFORMED REQUESTS
@@ -2933,8 +3043,13 @@ module mee_tb;
     Pass       p;
     Txn        t;
     KeyJob     job;
+    KeyJob     reload;
+    KeyJob     reloads [$];
     int        length;
     int        step;
+    int        lead;
+    int        span;
+    int        fourth_cycle;
 
     bring_up();
     load_key(2'd0, rng_test.next128());
@@ -2992,6 +3107,39 @@ module mee_tb;
       wait_idle();
     end
     pass_pair(82, 2'd1, 4, 0, "pass after the handshake sweep");
+
+    // Core reset of the minimum length in each core cycle from the fourth key word until
+    // key_load_ready returns, with every slot reloaded as soon as the key port allows
+    job = new(2'd1, rng_test.next128(), 0);
+    job.key_id = add_key(job.key);
+    key_queue.push_back(job);
+    wait_key(job);
+    lead = job.word_core_cycle[3] - job.word_core_cycle[0];
+    span = job.end_core_cycle - job.word_core_cycle[3];
+    $display("fourth key word to key_load_ready takes %0d core cycles", span);
+    for (int offset = 0; offset <= span; offset += step) begin
+      start_key_load(2'd1, job);
+      fourth_cycle = job.word_core_cycle[0] + lead;
+      wait (cycle >= fourth_cycle + offset);
+      #(0.3 * period_ns);
+      reloads.delete();
+      for (int slot = 3; slot >= 0; slot--) begin
+        reload = new(2'(slot), rng_test.next128(), 0);
+        reload.key_id = add_key(reload.key);
+        reloads.push_back(reload);
+        key_queue.push_back(reload);
+      end
+      core_reset();
+      wait_key(job);
+      if (job.word_core_cycle[3] != fourth_cycle)
+        bench_fault($sformatf("fourth key word taken in core cycle %0d, not %0d", job.word_core_cycle[3], fourth_cycle));
+      foreach (reloads[i])
+        wait_key(reloads[i]);
+      $display("core reset %0d cycles after the fourth key word: every slot reloaded %0d cycles after it ended",
+               offset, reloads[$].end_core_cycle - core_release_cycle);
+      read_every_slot(86, offset);
+      wait_idle();
+    end
   endtask
 
   task automatic test_reset_key();
@@ -3001,14 +3149,18 @@ module mee_tb;
     KeyJob     next;
     int        length;
     int        step;
+    int        start;
 
     bring_up();
     load_key(2'd0, rng_test.next128());
     load_key(2'd1, rng_test.next128());
+    load_key(2'd2, rng_test.next128());
+    load_key(2'd3, rng_test.next128());
     clean_key_load(2'd1, length);
     $display("key handshake takes %0d key_clk cycles", length);
 
-    // Key reset in each cycle of the handshake, traffic on both slots throughout
+    // Key reset in each cycle of the handshake, traffic on both slots throughout, and every slot
+    // read after the next load
     background_on = 1;
     fork
       background_reads(2'd0, 2'd1);
@@ -3034,6 +3186,7 @@ module mee_tb;
         fail("key word taken before key_rst_n ended");
       $display("offset %0d: first key word after the reset taken %0d key_clk cycles after it ended",
                offset, next.first_word_cycle - key_release_cycle);
+      read_every_slot(86, offset);
     end
     background_on = 0;
     wait_idle();
@@ -3042,6 +3195,31 @@ module mee_tb;
     read_pass(80, 2'd0, lines, p);
     expect_outcome(p, 0, "pass through the key resets");
     pass_pair(81, 2'd1, 4, 0, "pass on the reloaded slot");
+
+    // Key reset in the key cycle after the fourth word of a load into slots 1 to 3. The core copies
+    // a key two to three core cycles after its fourth word, before the next edge of a 5 ns key_clk,
+    // so this step runs key_clk at 2 ns to let the reset's first edge come ahead of the copy.
+    key_period_ns = FAST_KEY_PERIOD_NS;
+    for (int slot = 1; slot < 4; slot++) begin
+      job = new(2'(slot), rng_test.next128(), 0);
+      job.key_id = add_key(job.key);
+      key_queue.push_back(job);
+      start = cycle;
+      while (job.words < 4 && cycle - start < 1000)
+        @(negedge key_clk);
+      if (job.words < 4) begin
+        fatal($sformatf("key load of slot %0d not taken at %0.1f ns", slot, key_period_ns));
+        return;
+      end
+      key_reset();
+      start = cycle;
+      while (key_load_ready !== 1'b1 && cycle - start < 3000)
+        @(posedge key_clk);
+      if (key_load_ready !== 1'b1)
+        fail($sformatf("key_load_ready still low %0d core cycles after a key reset", cycle - start));
+      read_every_slot(87, slot);
+    end
+    key_period_ns = KEY_PERIOD_NS;
   endtask
 
   task automatic test_reset_both();
@@ -3229,6 +3407,8 @@ module mee_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    if (test_name == "reset_core")
+      watchdog = RESET_CORE_WATCHDOG;
     void'($value$plusargs("watchdog=%d", watchdog));
     rng_test = new(64'(seed) * 3 + 1);
     rng_noc  = new(64'(seed) * 3 + 2);

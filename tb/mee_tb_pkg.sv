@@ -248,6 +248,7 @@ package mee_tb_pkg;
     int        packet_response_cycle;  // -1 until the packet's B
     int        last_data_cycle;        // latest controller beat of any known item
     int        last_response_cycle;
+    bit        read_unfolded;          // a read line counted without being folded
     bit        predicted;              // every item known, final poison computed
     bit        final_poison;
     bit        confirmed;              // closed as seen at the ports
@@ -263,6 +264,7 @@ package mee_tb_pkg;
       this.fold = '0;
       this.lines_accepted = 0;
       this.items_known = 0;
+      this.read_unfolded = 0;
       this.responses_pending = 1;
       this.open_cycle = cycle;
       this.packet_response_cycle = -1;
@@ -507,6 +509,8 @@ package mee_tb_pkg;
     int         words;
     int         first_word_cycle;       // key_clk cycle of the first word's handshake
     int         end_cycle;
+    int         word_core_cycle [4];    // core cycle of each word's handshake
+    int         end_core_cycle;         // core cycle in which key_load_ready returned
     bit         straddled;              // a reset came between its fourth word and its end
     bit         aborted;
     bit         done;
@@ -519,6 +523,9 @@ package mee_tb_pkg;
       this.words = 0;
       this.first_word_cycle = -1;
       this.end_cycle = -1;
+      this.end_core_cycle = -1;
+      foreach (this.word_core_cycle[word])
+        this.word_core_cycle[word] = -1;
       this.straddled = 0;
       this.aborted = 0;
       this.done = 0;
