@@ -69,8 +69,9 @@ set_max_delay 3000 -ignore_clock_latency -from [get_ports {core_rst_n key_rst_n}
 set_false_path -hold -from [get_ports {core_rst_n key_rst_n}]
 
 # KEY HANDSHAKE
-# The request crosses through a two-flop synchronizer, and the held key and slot stay still
-# while it is high, so these crossings only need a bound of one core_clk period
+# The request crosses through a two-flop synchronizer. The held key and slot change only with a
+# word taken on the port, which stays closed from the request's rise until the acknowledge of the
+# core's copy has been seen, so these crossings only need a bound of one core_clk period
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks key_clk] -to [get_clocks core_clk]
 # The acknowledge returns through a two-flop synchronizer under the same bound
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks key_clk]

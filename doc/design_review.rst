@@ -103,7 +103,7 @@ findings are P1 to P5.
        lookups and queries.
      - ``poison`` (a query every cycle on the tensor and its bank neighbour
        while passes close), protocol models (a query waits at most six
-       cycles)
+       cycles at the model's size, nine in the design)
    * - L3
      - medium
      - A request accepted but held by the same-ID wait during a key load was

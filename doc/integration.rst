@@ -43,8 +43,8 @@ to M9. The chip routes over it only on the layers that its LEF leaves free.
 Clocks
 ======
 
-- ``core_clk`` runs at 1.0 GHz and ``key_clk`` at 200 MHz. The two are
-  asynchronous, and no phase or ratio between them is assumed.
+- ``core_clk`` runs at 1.0 GHz. ``key_clk`` runs at up to 200 MHz, at any
+  lower frequency and any phase to ``core_clk``.
 - ``key_clk`` may be stopped while no key load is in progress. Traffic does
   not depend on it.
 - In the ``shift`` test mode both clocks run at 100 MHz from the tester.
@@ -68,8 +68,9 @@ synchronizers, so the chip need not synchronize them.
   block and the controller must be reset with ``core_rst_n``, or must drop
   their outstanding transactions with the block. A controller response that
   arrives after the reset for a tag with no line in flight is dropped.
-- After a core reset the ports take their first transfer 259 ``core_clk``
-  cycles after ``core_rst_n`` rises, once the tables have been initialized.
+- Counting the first ``core_clk`` rising edge after ``core_rst_n`` rises as
+  edge 0, the first handshake on a ``core_clk`` port completes at edge 259,
+  once the tables have been initialized.
   Every tensor is then closed and poisoned, and every key slot is unloaded.
 
 NoC master
@@ -84,12 +85,10 @@ keep these rules:
   packets included. The throughput of one line per 5 cycles assumes this. A
   reused ID is served, but waits for the previous transaction with that ID,
   which costs a full round trip each time.
-- Every AW is presented without waiting for its W data to be taken, because
-  the block takes the W beats of a line only after its AW. W data is
-  presented without waiting for AW to be taken, because the block takes a
-  configuration packet's AW only together with its W beat. AXI4 requires
-  both, and an interconnect that holds one channel behind the other
-  deadlocks.
+- AW and W are each presented without waiting for the other, as AXI4
+  requires, because the block takes at most two W beats ahead of their AW
+  and a configuration packet goes on only with its W beat. An interconnect
+  that holds one channel behind the other deadlocks.
 - R beats of different IDs can be interleaved, as AXI4 allows.
 - A tensor is written in a write pass that writes each of its lines once,
   exactly as many as the line count of the configuration packet, under the
@@ -142,8 +141,8 @@ Root of trust
 - A key is loaded as four 32-bit words on ``key_clk``, first key[127:96],
   with the slot given on the fourth word.
 - When ``key_load_ready`` returns high after the fourth word, the key is
-  installed. A second key waits meanwhile, with its first word held on the
-  port.
+  installed, unless a core reset came in between. A second key waits
+  meanwhile, with its first word held on the port.
 - Every key loaded after a core reset must be new, never used before under
   any version. Versions restart at 0 after a core reset, so a reused key
   would repeat counter blocks.
@@ -164,8 +163,9 @@ DMA engine
   Poison is final only when ``poison_resp_open`` is 0. A response with the
   open bit set means that the check is still running, and the query is
   repeated.
-- The query port takes one query at a time and answers within a few cycles,
-  since a query waits at most six cycles for the table.
+- The query port takes one query at a time and answers within a few cycles
+  (specification, Poison query), since a query waits at most nine cycles for
+  the table.
 - A write pass leaves its tensor poisoned. Only a read pass over the whole
   tensor that matches its reference clears poison. The DMA engine's own read
   of the tensor can be that read pass, provided that the data is held until a

@@ -37,8 +37,8 @@ Clocks, resets and test
    * - ``key_clk``
      - in
      - 1
-     - key clock, 200 MHz, asynchronous to ``core_clk`` (100 MHz in
-       ``shift``)
+     - key clock, up to 200 MHz, at any lower frequency and any phase to
+       ``core_clk`` (100 MHz in ``shift``)
    * - ``key_rst_n``
      - in
      - 1
@@ -78,13 +78,13 @@ Clocks, resets and test
 The chains are stitched in layout. In the RTL the top ties ``scan_out[23:0]``
 low and each slice ties its own ``scan_out`` low.
 
-After ``core_rst_n`` rises, the first handshake on a ``core_clk`` port
-completes 259 cycles later (two cycles of reset synchronizer, 256 cycles of
-table initialization and one cycle for the registered ready). The ``reset_core``
-run of the testbench shows this for requests held at the ports from the reset
-onward. After ``key_rst_n`` rises, ``key_load_ready`` stays low until the
-synchronized acknowledge from the core reads 0. The testbench waits for
-ready in both cases.
+Counting the first ``core_clk`` rising edge after ``core_rst_n`` rises as
+edge 0, the first handshake on a ``core_clk`` port completes at edge 259 (two
+edges of reset synchronizer, 256 of table initialization and one for the
+registered ready). The ``reset_core`` run of the testbench shows this for
+requests held at the ports from the reset onward. After ``key_rst_n`` rises,
+``key_load_ready`` stays low until the synchronized acknowledge from the core
+reads 0. The testbench waits for ready in both cases.
 
 NoC port
 ========
@@ -149,7 +149,7 @@ cache, protection, QoS, region) are not ports of the engine.
    * - ``noc_wready``
      - out
      - 1
-     -
+     - low during reset and table initialization
    * - ``noc_wdata``
      - in
      - 128
@@ -258,12 +258,14 @@ port:
 - A write line with a bad strobe goes to the controller with strobes low from
   the first bad beat, and is answered SLVERR on B once the controller has
   answered it.
-- W beats are taken in AW order. The W beats of a line are taken only after
-  its AW has been accepted.
-- A configuration packet's AW is taken only once its W beat is presented and
-  the W beats of every earlier write have been taken, and the packet takes
-  that beat in the same cycle. The master must therefore present W without
-  waiting for ``noc_awready``, as AXI4 requires.
+- AW and W each enter an input register with a skid entry, which takes up to
+  two transfers whatever the other channel does. W beats are used in AW
+  order.
+- A configuration packet (``awlen`` 0, ``awsize`` 4, INCR) leaves the AW
+  input register only once its W beat is at the head of the W input register
+  and the W beats of every earlier write have gone, and it takes that beat
+  then. An AW with the configuration flag and any other shape is a refused
+  write and takes all its beats.
 - The four R beats of a line come in block order with ``noc_rlast`` on the
   fourth. Beats of reads with different IDs can be interleaved with one
   another on ``noc_r``.
@@ -438,7 +440,8 @@ outstanding transaction and may reorder freely.
      - in
      - 2
      - any value other than OKAY gives SLVERR on that ``noc_r`` beat, and the
-       line is counted by its pass but not folded
+       line is counted by its pass but not folded, so a read pass closes with
+       poison kept
    * - ``mc_rlast``
      - in
      - 1
@@ -480,9 +483,9 @@ All signals of this port are on ``key_clk``.
 
 A word is taken in a cycle with ``key_load_valid`` and ``key_load_ready``
 both high. After the fourth word ``key_load_ready`` goes low, and it returns
-high only after the core has installed the key and the acknowledge has
-returned to 0. Until then a further load waits. The install is described in
-the specification (Keys).
+high only after the core has installed the key, or dropped it in a core
+reset, and the acknowledge has returned to 0. Until then a further load
+waits. The install is described in the specification (Keys).
 
 Poison query port
 =================
@@ -518,7 +521,7 @@ Poison query port
    * - ``poison_resp_poison``
      - out
      - 1
-     - the tensor's poison bit
+     - the tensor's poison bit, and 1 while a pass is open on the tensor
    * - ``poison_resp_open``
      - out
      - 1
@@ -526,8 +529,8 @@ Poison query port
 
 Each accepted request gets one response. The port takes one query at a
 time, so ``poison_req_ready`` is low from the cycle after a request is taken
-until its response has been taken. Both
-response bits come from the same tensor-table read. Poison is final only when
+up to and including the cycle of its response handshake. Both response bits
+come from the same tensor-table read. Poison is final only when
 ``poison_resp_open`` is 0.
 
 Slice ports
@@ -901,8 +904,9 @@ testbench must accept every outcome listed.
    * - R beats of two lines interleaved by the controller
      - Lines of different slices (``mc_rid[6:5]``) are unaffected. Within
        one slice both lines are decrypted correctly but counted without
-       being folded, whether or not each is in a pass, so a pass that holds
-       either keeps poison. The interleaving also appears on ``noc_r``.
+       being folded, whether or not each is in a pass, so a read pass that
+       holds either closes with poison kept, whatever its fold. The
+       interleaving also appears on ``noc_r``.
    * - a controller response with an ID that has nothing outstanding
      - Outside the protocol. It can only follow a core reset that did not
        reset the controller. An R beat or a B response whose tag has no line
@@ -948,9 +952,9 @@ testbench must accept every outcome listed.
        changes every cycle.
    * - a lookup and a poison query on one bank
      - The lookup goes first, unless the query has waited three cycles. A
-       query waits at most six cycles for the port.
+       query waits at most nine cycles for the port.
    * - configuration packet and lines on the W channel
-     - W beats follow AW order. The packet's single beat is dropped.
+     - W beats are used in AW order. The packet's single beat is dropped.
 
 Around the last B of a write pass
 ---------------------------------

@@ -162,7 +162,8 @@ The checks are:
   before the cycle in which its table data register is loaded and every
   integrity update queued in that cycle, while a pass open queued in that
   cycle leaves it with the entry from before the open,
-- a poison query waits at most ``QUERY_WAIT_MAX`` (6) cycles for the port,
+- a poison query waits at most ``QUERY_WAIT_MAX`` (6) cycles for the port
+  at the model's size,
 - deadlock, as in the message model.
 
 Results
@@ -228,10 +229,10 @@ so that the specification can take it.
    when no read of the tensor is outstanding. The interface specification
    states the opposite case (reads of a read pass follow the packet's B) but
    not this one.
-#. **A line refused for its strobes is left out of both folds.** Its pass
-   closes without it, and the reference MAC omits it. A later read pass that
-   reads that line keeps poison, but a read pass over only the other lines,
-   with its count set to match, clears poison. The specification's sentence
+#. **A line refused for its strobes is left out of the reference MAC.** Its
+   pass closes without it. A later read pass that reads that line keeps
+   poison, but a read pass over only the other lines, with its count set to
+   match, clears poison. The specification's sentence
    "its later read check fails" holds only for a read pass that includes the
    line.
 #. **The base RTL has no stale read at or after B.** An integrity update is
@@ -268,10 +269,16 @@ so that the specification can take it.
    lookup to the entry from before the open. The state count of
    ``pipeline_eco`` did not change, which shows that its master never makes
    such a lookup.
-#. **Poison queries wait at most six cycles.** A query in its register takes
-   the port after at most six cycles of waiting (a bound of five fails),
-   because a query that has waited three cycles goes ahead of lookups. The specification
-   does not give a bound; six cycles is the one to state.
+#. **Poison queries wait at most six cycles in the model.** A query in its
+   register takes the port after at most six cycles of waiting (a bound of
+   five fails), because a query that has waited three cycles goes ahead of
+   lookups. The bound of six holds at the model's size (two tensors with
+   passes of two lines). The design's bound is nine cycles (specification,
+   Poison query). After its third cycle a query still waits for the
+   integrity reads of its bank, which can come every two cycles, for the
+   table write four cycles after each of them, and for a pass open looked up
+   before that cycle, and the model's few results a pass do not reach the
+   longest such sequence.
 #. **Lookups have no such bound.** An integrity read holds the port in its
    cycle and closes the lookup port in the next, so results arriving every
    two cycles keep lookups out until the burst ends. The burst is limited by
@@ -309,7 +316,9 @@ so that the specification can take it.
    already in DRAM; the message model's table write register of two entries
    lands before any slice work completes, which the pipeline model justifies
    (a queued write takes the port in the next cycle); the master writes and
-   reads each address once per pass.
+   reads each address once per pass; every read line of a read pass is
+   folded, so a read line counted without being folded is left to the
+   Python model and the testbench.
 
 Counterexamples and testbench runs
 ==================================

@@ -196,10 +196,18 @@ and the pass's version, so the fold cannot be computed without the key. It is
 folded like a line, and a pass closes after its line count plus one item, in
 any order. A line that is counted but not folded contributes 0.
 
+The open writes the tensor's poison bit as 1. While a read pass is open, a
+result that is counted but not folded clears that bit.
+
 - At the close of a write pass the fold becomes the reference MAC and the
   version is committed (table version plus one).
-- At the close of a read pass poison is cleared if the fold equals the
-  reference MAC and kept otherwise.
+- At the close of a read pass poison is kept if the fold differs from the
+  reference MAC, if the poison bit is 0, or if the closing result itself was
+  not folded, and cleared otherwise.
+
+A read pass that counts a line without folding it therefore closes with
+poison kept, whatever the reference MAC left out. In a write pass such a line
+is only left out of the reference.
 
 The close also clears the running fold, and so does the table
 initialization after a core reset, so every pass starts from 0 and the open
@@ -233,7 +241,8 @@ bit 0 (bank = tensor[0], row = tensor[8:1]).
      - 1 write pass, 0 read pass, valid while lines remaining is not 0
    * - [0]
      - poison
-     - 1 while the tensor has not passed a read check
+     - 1 while the tensor has not passed a read check. In an open read pass,
+       0 once a line has been counted without being folded.
 
 .. list-table:: MAC table entry, 128 bits (two 256x128 macros)
    :header-rows: 1
@@ -305,9 +314,10 @@ so it takes effect in AW order with the writes around it. Its single W beat
 carries nothing and is dropped. The packet's field layout is given in the
 interface specification (Configuration packets).
 
-The packet's AW is taken only when its W beat is already in the W input
-register, the W beats of every earlier write have gone, and no earlier AW is
-still between its lookup and its decision. It then takes its W beat with it.
+The packet's AW leaves the AW input register only when its W beat is at the
+head of the W input register, the W beats of every earlier write have gone,
+and no earlier AW is still between its lookup and its decision. It takes its
+W beat then.
 
 Opening a pass
 --------------
@@ -395,17 +405,20 @@ Strobes are checked beat by beat. From the first beat of a write line without
 full strobes, that beat and the rest go to the controller with strobes low.
 The line is answered with SLVERR and is counted by its pass but not folded.
 The pass therefore closes without it, and its reference MAC leaves the line
-out. A later read pass that reads the line keeps poison, but a read pass over
-only the other lines, with its count set to match, can clear poison.
+out. A later read pass that reads the line keeps poison because its fold
+differs, but a read pass over only the other lines, with its count set to
+match, can clear poison.
 
 A controller error on a read beat (``mc_rresp`` not OKAY) is returned to the
 NoC as SLVERR on that beat, and the line is counted but not folded, so a read
-pass that holds it keeps poison. A controller error on a write (``mc_bresp``
-not OKAY) makes the line's B SLVERR, and the line is still folded.
+pass that holds it closes with poison kept (see `Fold and close`_). A
+controller error on a write (``mc_bresp`` not OKAY) makes the line's B
+SLVERR, and the line is still folded.
 
 A line whose R beats from the controller are interleaved with those of
 another read line of the same slice, in a pass or not, is still decrypted
-correctly, but is counted without being folded, so its pass keeps poison set.
+correctly, but is counted without being folded, so its read pass closes with
+poison kept, whatever the reference MAC left out.
 
 Reads around an open
 --------------------
@@ -444,7 +457,8 @@ integrity unit, which applies it as follows.
    * - lines remaining = 0 (no pass open)
      - nothing changes, and a write line's or packet's B is SLVERR
    * - lines remaining > 1
-     - fold ^= value if the result is foldable, lines remaining -= 1
+     - fold ^= value if the result is foldable, lines remaining -= 1, and in
+       a read pass a result that is not foldable clears the poison bit
    * - lines remaining = 1
      - as above, after which the pass closes (see `Fold and close`_)
 
@@ -647,14 +661,20 @@ Handshake
 
 After the fourth word the key front end holds the key and slot and raises a
 request to the core. The request and its acknowledge cross through two-flop
-synchronizers (``mee_sync``). The held key and slot are qualified data, which
-stay constant from before the request rises until the handshake ends.
+synchronizers (``mee_sync``). The held key and slot are qualified data. They
+change only with a word taken on the port, and the port takes no word from
+the fourth word until the synchronized acknowledge has been seen high and
+then low (after a key reset, until it reads 0), so they stay constant from
+before the request rises until the handshake ends.
 
-- On the first cycle that the core sees the request high while it holds no
-  pending key, it copies key and slot into its own registers and raises the
-  acknowledge.
+- On the first cycle that the core sees the request high while its
+  acknowledge is low, it copies key and slot into its own registers and
+  raises the acknowledge.
 - The acknowledge stays high until the install of that key is complete and
-  the request has been seen low.
+  the request has been seen low. A core reset drops the copied key, but
+  clears the acknowledge only once the request is seen low, so the key
+  domain never sees the acknowledge fall while the core still sees its
+  request, and the core never copies one request twice.
 - ``key_load_ready`` is low from the fourth word until the synchronized
   acknowledge has been seen high and then low again. When it returns high the
   key is installed, unless a core reset came in between.
@@ -704,12 +724,18 @@ Poison query
 The DMA engine asks for a tensor's state through the ``poison_*`` port. The
 request is read through the tensor table's port, and the response returns
 the poison bit and an open bit (lines remaining is not 0) from that same
-table read. Poison is final only when the open bit is 0. A response with the
-open bit set means that the pass has not finished, not that it has failed.
+table read. The poison bit of the response is the entry's bit ORed with the
+open bit, because in an open read pass the entry's bit only marks unfolded
+lines (see `Fold and close`_). Poison is final only when the open bit is 0.
+A response with the open bit set means that the pass has not finished, not
+that it has failed.
 
 The port holds one query at a time, from its request until its response is
-taken. A query waits at most six cycles for the table port, because after
-three cycles it goes ahead of lookups.
+taken. With the port free, ``poison_resp_valid`` rises three cycles after the
+request handshake, and each cycle of waiting adds one. A query waits at most
+nine cycles for the table port. After three cycles it goes ahead of lookups
+and then waits only for table writes and integrity reads of its bank, which
+leave the port free within six more cycles.
 
 Lookups have no such bound. An integrity read holds the port in its cycle
 and closes the lookup port of its bank in the next, so results of one bank
@@ -832,11 +858,12 @@ its wait.
 Write path
 ----------
 
-W beats are taken in AW order. A beat goes to the slice once its line's
-keystream is in the slice's buffer, the slice does not report ``hash_busy``
-and the controller W queue has room. It passes through the slice's XOR like a
-read beat, and its ciphertext goes to ``mc_w`` and into the slice's hash
-unit. No latency bound applies to writes.
+W beats enter an input register with a skid entry and are used in AW order.
+A beat goes to the slice once its line's keystream is in the slice's buffer,
+the slice does not report ``hash_busy`` and the controller W queue has room.
+It passes through the slice's XOR like a read beat, and its ciphertext goes
+to ``mc_w`` and into the slice's hash unit. No latency bound applies to
+writes.
 
 The top never mixes two lines on one slice. A write line starts on a slice
 only when no read line is part-way through there and no read beat waits for
@@ -876,15 +903,16 @@ the same slot queued, each line in a pass takes two waves (20 cycles of one
 slice), and four slices still give one line per 5 cycles, with nothing in
 hand.
 
-Dispatch sends lines to the slices in rotation by arrival, so address strides
-cannot load one slice. It skips a slice that has no free tag, one that gave a
-tag in the previous cycle, and one that holds three lines still waiting for
-their keystream. Three such lines keep a slice's waves full, and later
-requests wait at the NoC port instead. Without this limit reads flood the
-slices, the controller returns their data long before their keystream, and
-the single R input register stalls behind them. The slices hold 128 tags in
-all, which covers a controller latency of about 600 cycles per line at the
-target rate.
+Dispatch sends lines and pads to the slices in rotation by arrival, so
+address strides cannot load one slice. It skips a slice that has no free tag,
+one that gave a tag in the previous cycle, and one that holds three lines
+still waiting for their keystream. Three such lines keep a slice's waves
+full, and later requests wait at the NoC port instead. Without this limit
+reads flood the slices, the controller returns their data long before their
+keystream, and the single R input register stalls behind them. The slices
+hold 128 tags in all, which covers a controller latency of about 600 cycles
+per line at the target rate. A hash-key request goes to the slice that it
+names.
 
 The other costs are:
 
@@ -892,9 +920,11 @@ The other costs are:
   wave is shared with blocks of the same slot, and a whole wave when it is
   not. The workload reports the rate with opens in its window as a separate
   figure.
-- A key install costs its drain (see `Install`_), three cycles of port
-  closing, the start cycle, 21 cycles of expansion and four hash-key
-  requests. Afterwards the pipeline refills in about 28 cycles before the
+- A key install with nothing to drain holds ``noc_awready`` and
+  ``noc_arready`` low for 31 cycles: three cycles of port closing, the drain
+  check, the start cycle, 21 cycles of expansion, four hash-key requests and
+  the cycle that marks the slot loaded. A drain adds its own length (see
+  `Install`_). Afterwards the pipeline refills in about 28 cycles before the
   first line's keystream is ready.
 - A request whose ID is already outstanding in its direction waits for that
   transaction, which costs a full round trip per request.
@@ -925,8 +955,9 @@ Clocks
      - 1.0 GHz
      - everything but the key load front end
    * - ``key_clk``
-     - 200 MHz
-     - key load front end, asynchronous to ``core_clk``
+     - up to 200 MHz
+     - key load front end, at any lower frequency and any phase to
+       ``core_clk``
 
 Timing is closed at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip
 variation, and hold also at the fast corner. Clock uncertainty is 30 ps for
@@ -1060,12 +1091,17 @@ the top and register it once more inside.
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
      - The reset reaches the slices' logic on the third edge, through the
-       top's register stage and the slice's own, and the rest is margin. The
-       length holds whether ``key_clk`` runs or not.
+       top's register stage and the slice's own, and the rest is margin. In
+       the key handshake the copied key is dropped on the first edge, and the
+       acknowledge falls once the request is seen low, after the reset if
+       need be, so the length holds whether ``key_clk`` runs or not.
    * - ``key_rst_n``
      - 4 ``key_clk`` cycles
-     - The front end is cleared on the first edge, and the two acknowledge
-       synchronizer stages, which have no reset, are flushed by the clock.
+     - The word count, ``key_load_ready`` and the request are cleared on the
+       first edge, and the two acknowledge synchronizer stages, which have no
+       reset, are flushed by the clock. The length also lets an acknowledge
+       of a request from before the reset reach the key domain first (see
+       `Reset of one domain`_).
 
 Reset of one domain
 -------------------
@@ -1078,16 +1114,29 @@ Every key slot becomes unloaded. Transactions outstanding on the NoC and
 controller ports are abandoned and get no response, so the NoC master and
 the controller are expected to be reset with the core. A controller R beat or
 B response whose tag has no line in flight is dropped. The key front end
-keeps running. A key whose request is still high when the core leaves reset
-is installed after the reset. A key whose acknowledge had already reached the
-key domain completes its handshake without an install, and its slot stays
-unloaded.
+keeps running. A key that the core had copied before the reset (acknowledge
+raised) completes its handshake without an install, and its slot stays
+unloaded. A key whose request the core had not yet copied is copied after the
+reset and installed once the tables are initialized.
 
-A key reset alone clears the front end, drops any words collected so far and
-lowers the request. The core keeps running, and traffic continues. A key
-already copied by the core is installed from the core's copy, so a slot is
-never marked loaded with a partial key. ``key_load_ready`` stays low after the
-reset until the synchronized acknowledge reads 0.
+A key reset alone clears the word count, ``key_load_ready`` and the request,
+so words collected so far are dropped. The held key and held slot have no
+reset and change only with a word taken on the port. The core keeps running,
+and traffic continues. A key already copied by the core is installed from the
+core's copy, so a slot is never marked loaded with a partial key. After the
+reset ``key_load_ready`` rises once the synchronized acknowledge reads 0.
+
+The core can still copy a request in the first core cycles after a key reset
+has lowered it, and the acknowledge of that copy must reach the key domain
+before ``key_load_ready`` can rise. It arrives at most about 5 ns after the
+request falls: 1 ns for the crossing, up to three core cycles in the request
+synchronizer (with a metastable first stage) and 1 ns back. The request falls
+on the first key edge of the reset, the pin is held for four key cycles from
+before that edge, and its release passes two synchronizer edges. The first
+edge at which ``key_load_ready`` can rise therefore sees every acknowledge
+that arrived up to three key cycles after the request fell, 15 ns at
+200 MHz. This sets the upper limit of ``key_clk`` (the margin holds up to
+about 600 MHz), and there is no lower limit.
 
 Register reset policy
 ---------------------
@@ -1095,14 +1144,17 @@ Register reset policy
 Control registers have a synchronous reset: valid bits, handshake and state
 registers, counters and pointers, ID outstanding vectors, tag allocation
 vectors, ``ks_ready``, slot-loaded flags, the reset register stages and the
-table initialization counter. The last and response fields of the AXI output
-registers are reset too, so that no control output is unknown before its
-first transfer. Data registers have no reset and are qualified by a valid bit
-that has one: AXI payloads, tag state fields, lane state, the key register,
-held and copied keys, H and mask registers, the ciphertext buffer, hash
-accumulators and result payloads. Macro contents are qualified the same way
-(the tables by their initialization, the round-key store by the slot-loaded
-flags, the keystream buffer by ``ks_ready``).
+table initialization counter. The core's key acknowledge is the one handshake
+register whose reset waits for the request to be seen low. A core reset clears
+it only in a cycle in which the synchronized request is 0. The last and
+response fields of the AXI output registers are reset too, so that no control
+output is unknown before its first transfer. Data registers have no reset and
+are qualified by a valid bit that has one: AXI payloads, tag state fields,
+lane state, the key register, held and copied keys, the held slot, H and mask
+registers, the ciphertext buffer, hash accumulators and result payloads. Macro
+contents are qualified the same way (the tables by their initialization, the
+round-key store by the slot-loaded flags, the keystream buffer by
+``ks_ready``).
 
 Test modes
 ==========
@@ -1336,9 +1388,9 @@ SLVT logic cells, because in RVT the bypass's AO332 and AO21 select is about
 40 ps slower at SS than the paths' margins. The cones' own masters matter
 where repair resized a gate, because an AND2x2 that release 1.0 sized up to
 AND2x4 is an AND2x2 again in the change's netlist. The cones are those of the
-current RTL: on the RTL with the SRAM clock gates, synthesis of the ECO
-revision maps them with OR3, OA33 and NAND2 cells and more NOR2 and INV cells,
-which the compare part now holds (146 cells against release 1.1's 118).
+current RTL, counted in the part where the metal-only stage uses each master
+(on the current RTL synthesis maps the compares with OR3, OR4, OA33 and NAND2
+cells among others).
 
 .. list-table:: Bypass bank at the top
    :header-rows: 1
@@ -1349,15 +1401,15 @@ which the compare part now holds (146 cells against release 1.1's 118).
      - ties
      - masters and place
    * - region
-     - 302
-     - 19
+     - 308
+     - 20
      - the cone part of the change (AO21, AO332, INV, AND4, AND5 and others)
        and 16 BUFx4 for the bypass's four selects of about fifty loads each,
        spread evenly over the room that the floorplan kept beside the tensor
        table's read data
    * - compare
-     - 146
-     - 10
+     - 161
+     - 11
      - AO32, AO221, AO33, OR5 and others, at the placed middle of the
        registers and gates that each compare of the change reads
    * - tap
@@ -1769,7 +1821,9 @@ Protocol checks
 The pass and table protocol is model-checked at the level of messages and at
 the top's table pipeline, cycle by cycle (see the notes "Protocol models").
 The models found the rules under `Reads around an open`_ and
-`Completion of a write pass`_ and the poison query's bound of six cycles.
+`Completion of a write pass`_ and a bound on the poison query's wait, which
+is six cycles at the pipeline model's size and at most nine cycles in the
+design (see `Poison query`_).
 The pipeline model holds every stall and bypass given under `Tables`_ and
 `Order at the table`_. These decisions were made for the models:
 

@@ -98,7 +98,7 @@ reason = "the acknowledge returns to key_clk through a two-flop synchronizer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_key_load.held_key", "u_key_load.held_slot"]
-reason = "key and slot stay still from the request's rise until the acknowledge is seen, and the core copies them only on the synchronized request"
+reason = "key and slot have no reset and change only with a word taken on the port, which stays closed from the request's rise until the acknowledge of the core's copy has been seen, and the core copies them only on the synchronized request"
 
 # RESETS
 [[crossing]]
