@@ -41,3 +41,17 @@ set_input_delay {*}$core_reference -max 0 [get_ports scan_en]
 # would count the slice's own clock-to-output again: on the fixed slice outline of release 1.2
 # it read -8.9 ps at scan_out[118] with 51 ps of top wires.
 set_max_delay 560 -from [get_pins u_slice*/scan_out*] -to $core_scan_out
+
+# SLICE OUTPUTS
+# The slice's sign-off gives the top 640 ps of the period after each data output (its output
+# budget in signoff/mee_slice.toml), counted from the mean early clock arrival at the slice's
+# registers, about 365 ps after the clock port at SS. Nothing else holds the top to that share:
+# the slices' views give the real clock-to-output, so a path with slack to spare can still take
+# more of the period than the slice left it, as u_slice0/res_value[35] did at 652.2 ps on the
+# first routed top with the key handshake mends. The layout therefore starts these paths at the
+# slices' pins, where a path delay counts from zero and the capture clock's latency is added, and
+# gives them what the budget leaves after that arrival, the slice's output wire (about 15 ps)
+# and 10 ps of margin.
+set slice_data_outputs [delete_from_list [get_pins -filter "direction == output" u_slice*/*] \
+  [get_pins u_slice*/scan_out*]]
+set_max_delay 250 -from $slice_data_outputs
