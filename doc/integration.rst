@@ -222,10 +222,10 @@ in the netlist or the DEF by that prefix.
   so a spare flop used for logic stays in its chain and shifts like any
   other flop.
 
-  In the layouts of release 1.2 (record "Release 1.2: SRAM clock gating"),
-  all 40 cluster flops of a slice run free. At the top, 32 of the 45 cluster
-  flops run free and 13 stand behind a gate, for clusters with no
-  free-running register within 60 um:
+  In the layouts of release 1.3 (record "Release 1.3: key handshake across
+  resets, unfolded read lines"), all 40 cluster flops of a slice run free. At
+  the top, 34 of the 47 cluster flops run free and 13 stand behind a gate,
+  for clusters with no free-running register within 60 um:
 
   .. list-table:: Top-level cluster flops behind a clock gate
      :header-rows: 1
@@ -234,31 +234,27 @@ in the netlist or the DEF by that prefix.
      * - clock gate
        - flops
        - clusters
-     * - ``u_integrity.u_queued_gate.u_icg``
-       - 3
-       - p411_158, p421_2, p479_2
+     * - ``u_controller_port.u_aw.u_out_gate.u_icg``
+       - 1
+       - g7_0
      * - ``u_integrity.u_mac_gate.u_icg``
-       - 3
-       - g16_2, g16_5, g16_6
+       - 1
+       - g16_2
+     * - ``u_integrity.u_queued_gate.u_icg``
+       - 6
+       - g16_5, g16_6, p411_158, p419_215, p449_2, p509_2
      * - ``u_integrity.u_result_gate.u_icg``
        - 2
-       - g12_2, p361_2
-     * - ``u_read_path.u_mc_r.u_main_gate.u_icg``
+       - g12_2, p391_2
+     * - ``u_read_path.u_noc_r.u_out_gate.u_icg``
+       - 1
+       - p352_219
+     * - ``u_write_path.u_mc_w.u_out_gate.u_icg``
        - 2
-       - g8_0, g9_0
-     * - ``u_read_path.u_noc_r.g_entry[2].u_gate.u_icg``
-       - 1
-       - p374_219
-     * - ``u_tensor_table.u_int_gate.u_icg``
-       - 1
-       - p3_2
-     * - ``u_write_path.u_return_gate.u_icg``
-       - 1
-       - g10_0
+       - g9_0, p333_2
 
-  Two flops on free-running leaves stand over 60 um from their registers
-  (p130_1 and p61_2, in free room of the south strip, 132 and 174 um from the
-  nearest free-running register).
+  Five flops on free-running leaves stand over 60 um from their registers
+  (g8_0, p3_2, p61_2, p90_202 and p119_2, 67 to 173 um from them).
 
 Power
 =====
