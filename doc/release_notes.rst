@@ -6,6 +6,36 @@ Walhalla-MEE is handed over as two revisions, the base and the ECO revision ``me
 each release is signed off at every level (``mee_slice``, ``mee`` and ``mee_eco``) from one clean
 build. The figures below name the run that made them, and the run records hold the reports.
 
+Release 1.3
+===========
+
+Release 1.3 mends three defects of release 1.2 and keeps its targets. The slice's RTL and layout
+are release 1.2's, and the top was laid out again.
+
+- A core reset of the minimum length during a key handshake no longer installs the old key again
+  or loses the next key load: the reset clears the core's acknowledge only once the request is
+  seen low. A key that the core had copied before a core reset completes its handshake without
+  an install.
+- A key reset during a key handshake no longer clears the held slot, which the core may still
+  copy, so the new key can no longer land in slot 0.
+- A read-pass line that is counted but not folded (a controller error on a beat, or interleaved
+  R beats) keeps its pass poisoned, whatever the reference MAC left out.
+
+``key_clk`` is specified at up to 200 MHz, any lower frequency and any phase. The testbench has
+one new step in each of the ``reset_core``, ``reset_key`` and ``controller`` runs, each of which
+fails on release 1.2. The documents also correct the NoC port's input registers, the poison
+query's bound (nine cycles of waiting, not six) and six rules that a reader could not find.
+
+The top's layout constraints now hold every path from a slice's data output to the slice's
+output budget, and the bypass bank is recounted for the new RTL's ECO cones (469 cells in its
+region and compare parts).
+
+In the clean build of commit 5347830 (record "Release 1.3: key handshake across resets, unfolded
+read lines"), every level gave SIGNOFF PASS with ``--record`` and passed its release run. The top
+draws 157.70 mW at +40.6 ps of setup and +15.1 ps of hold, and the metal-only ECO revision
+157.72 mW at +19.7 ps and +15.1 ps with no cell added or moved. The all-layer fallback adds 287
+cells, within its goal of 300.
+
 Release 1.2
 ===========
 

@@ -370,3 +370,84 @@ it in a whole run with ``--record``, and later runs are held within 2% of it.
      - -
      - 0
      - 5,616
+   * - `2026-12-28-release-1.3.rst <2026-12-28-release-1.3.rst>`_
+     - mee_eco_metal
+     - development build of 3cfec97: metal-only stage stopped, no free OR4 in the bank
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `2026-12-28-release-1.3.rst <2026-12-28-release-1.3.rst>`_
+     - mee_eco_metal
+     - development build with three OR4 in the bank: metal-only stage at its extraction
+     - -69.9
+     - -195.5
+     - +16.4
+     - -
+     - -
+     - -
+   * - `2026-12-28-release-1.3.rst <2026-12-28-release-1.3.rst>`_
+     - mee
+     - development build of a4e916d: sign-off of the layout and logic groups, drc not finished
+     - +46.0
+     - 0
+     - +15.8
+     - -
+     - 0
+     - -
+   * - `2026-12-28-release-1.3.rst <2026-12-28-release-1.3.rst>`_
+     - mee_eco_metal
+     - development build of a4e916d: metal-only stage at its extraction; sign-off timing
+     - +28.4
+     - 0
+     - +16.0
+     - -
+     - -
+     - -
+   * - `2026-12-28-release-1.3.rst <2026-12-28-release-1.3.rst>`_
+     - mee
+     - first release build of 72ad05b, stopped at flat timing: top share 652.2 ps of 640 at a slice output
+     - +25.4
+     - 0
+     - +10.3
+     - -
+     - -
+     - -
+   * - `2026-12-28-release-1.3.rst <2026-12-28-release-1.3.rst>`_
+     - mee_eco_metal
+     - development build of 5347830: sign-off timing of the metal-only revision
+     - +19.7
+     - 0
+     - +15.1
+     - -
+     - -
+     - -
+   * - `2026-12-28-release-1.3.rst <2026-12-28-release-1.3.rst>`_
+     - mee_slice
+     - release build of 5347830: sign-off SIGNOFF PASS; release run SIGNOFF PASS
+     - +29.3
+     - 0
+     - +8.9
+     - -
+     - 0
+     - 8,237
+   * - `2026-12-28-release-1.3.rst <2026-12-28-release-1.3.rst>`_
+     - mee
+     - release build of 5347830: sign-off SIGNOFF PASS; release run SIGNOFF PASS
+     - +40.6
+     - 0
+     - +15.1
+     - -
+     - 0
+     - 5,656
+   * - `2026-12-28-release-1.3.rst <2026-12-28-release-1.3.rst>`_
+     - mee_eco
+     - release build of 5347830: metal-only ECO, sign-off SIGNOFF PASS, release run SIGNOFF PASS
+     - +19.7
+     - 0
+     - +15.1
+     - -
+     - 0
+     - 5,656
