@@ -313,7 +313,8 @@ A clean clone of commit 75e45fb with an empty HOME passed ``.ci/run`` in 12 min 
 release build had ended (top 7:49, ECO 4:47, slice 12:13, flow 3:39, side by side), against
 release 1.2's 10 min 45 s and the 20-minute aim. The top's part took half a minute more with the
 longer bench runs. The slice's part, whose bench did not change, took 1.5 minutes more beside it,
-and the cause was not traced.
+and the cause was not traced. A clean clone of commit 1e1bb9e passed the same way in 12 min
+46 s, beside the fallback's sign-off run below.
 
 What stays open or was not checked
 ----------------------------------
@@ -323,8 +324,14 @@ row on its release's start no longer concerns a build of this release.
 
 - The all-layer fallback adds 287 cells (274 of the change and 13 for repair) against its goal of
   300, as its stage and sign-off's frozen and goal checks counted in a development build of
-  5347830. Its whole sign-off (``make signoff-eco-all-layer``) is not part of
-  ``make release`` and was not run in the release build.
+  5347830. Its whole sign-off is not part of ``make release``. After the release, with the
+  fallback's GDS built by ``make build/mee_eco/6_final.gds``, ``signoff run
+  signoff/mee_eco_all_layer.toml`` ran on the release build from 03:16 to 04:07, without
+  ``--record`` so that the committed ``runs/signoff.csv`` stayed as the release's record runs
+  wrote it. It passed 30 checks, drc, frozen and goals among them
+  (``eco_cells_added_or_moved=287``, setup +22.9 ps, hold +12.7 ps, 157.73 mW), and ended
+  SIGNOFF FAIL on its record check alone: ``runs/signoff.csv has no row for
+  mee_eco_all_layer``. ``make signoff-eco-all-layer``, which passes ``--record``, was not run.
 - Four of the top's 30 drawn mutants survive, exactly at the bar of 26, the same four as in
   release 1.2. The testbench notes argue each.
 - The held-slot test runs ``key_clk`` at 2 ns, above the specified 200 MHz, because at 5 ns the
