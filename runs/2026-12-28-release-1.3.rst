@@ -319,8 +319,9 @@ and the cause was not traced. A clean clone of commit 1e1bb9e passed the same wa
 What stays open or was not checked
 ----------------------------------
 
-``signoff/pending`` is empty: the all-layer fallback now meets its cell goal, and release 1.2's
-row on its release's start no longer concerns a build of this release.
+``signoff/pending`` holds one row, the all-layer fallback's record check below. Release 1.2's
+rows went: the fallback now meets its cell goal, and the row on release 1.2's start does not
+concern a build of this release.
 
 - The all-layer fallback adds 287 cells (274 of the change and 13 for repair) against its goal of
   300, as its stage and sign-off's frozen and goal checks counted in a development build of

@@ -451,3 +451,12 @@ it in a whole run with ``--record``, and later runs are held within 2% of it.
      - -
      - 0
      - 5,656
+   * - `2026-12-28-release-1.3.rst <2026-12-28-release-1.3.rst>`_
+     - mee_eco_all_layer
+     - release build of 5347830, after the release: all-layer fallback sign-off without --record, 30 checks passed, record failed (no row in runs/signoff.csv)
+     - +22.9
+     - 0
+     - +12.7
+     - -
+     - 0
+     - 5,685
