@@ -78,9 +78,11 @@ module mee_key_load (
   // CORE SIDE HANDSHAKE
   // The acknowledge stays high until the copied key is installed and the request has fallen,
   // so no second key can be offered while one is pending. A core reset drops the pending key
-  // but clears the acknowledge only once the request is seen low, so the key side never sees
-  // the acknowledge fall while the core still sees its request, and the core never copies one
-  // request twice.
+  // and loads the acknowledge with the synchronized request: a request seen during the reset,
+  // copied before it or not, is answered without a copy, and the acknowledge falls only once
+  // the request is seen low. The core therefore copies only a request that rises after its
+  // reset has ended, never one older than a key reset that has not yet reached the key side,
+  // and never one request twice.
   mee_sync u_request_sync (
     .clk      (core_clk),
     .async_in (request_q),
@@ -91,7 +93,7 @@ module mee_key_load (
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      acknowledge_q <= acknowledge_q & request_seen;
+      acknowledge_q <= request_seen;
       key_pending <= 1'b0;
       key_slot <= 2'd0;
     end else if (take_key) begin
