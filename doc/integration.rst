@@ -143,6 +143,9 @@ Root of trust
 - When ``key_load_ready`` returns high after the fourth word, the key is
   installed, unless a core reset came in between. A second key waits
   meanwhile, with its first word held on the port.
+- A key whose fourth word is taken before ``core_rst_n`` is released can be
+  dropped without an install, also when ``key_rst_n`` is asserted with it, so
+  keys are loaded once the core reset has ended.
 - Every key loaded after a core reset must be new, never used before under
   any version. Versions restart at 0 after a core reset, so a reused key
   would repeat counter blocks.

@@ -671,10 +671,12 @@ before the request rises until the handshake ends.
   acknowledge is low, it copies key and slot into its own registers and
   raises the acknowledge.
 - The acknowledge stays high until the install of that key is complete and
-  the request has been seen low. A core reset drops the copied key, but
-  clears the acknowledge only once the request is seen low, so the key
-  domain never sees the acknowledge fall while the core still sees its
-  request, and the core never copies one request twice.
+  the request has been seen low.
+- A core reset drops the copied key and loads the acknowledge with the
+  synchronized request in every cycle of the reset. A request seen during
+  the reset is therefore answered without a copy, and the acknowledge falls
+  only once the request is seen low. The core copies only a request that it
+  first sees after its reset has ended, and never copies one request twice.
 - ``key_load_ready`` is low from the fourth word until the synchronized
   acknowledge has been seen high and then low again. When it returns high the
   key is installed, unless a core reset came in between.
@@ -1092,9 +1094,11 @@ the top and register it once more inside.
      - 8 ``core_clk`` cycles
      - The reset reaches the slices' logic on the third edge, through the
        top's register stage and the slice's own, and the rest is margin. In
-       the key handshake the copied key is dropped on the first edge, and the
+       the key handshake the copied key is dropped on the first edge, a
+       request seen during the reset is answered without a copy, and the
        acknowledge falls once the request is seen low, after the reset if
-       need be, so the length holds whether ``key_clk`` runs or not.
+       need be. The length therefore holds whether ``key_clk`` runs or not,
+       also with ``key_rst_n`` asserted at the same time.
    * - ``key_rst_n``
      - 4 ``key_clk`` cycles
      - The word count, ``key_load_ready`` and the request are cleared on the
@@ -1114,10 +1118,13 @@ Every key slot becomes unloaded. Transactions outstanding on the NoC and
 controller ports are abandoned and get no response, so the NoC master and
 the controller are expected to be reset with the core. A controller R beat or
 B response whose tag has no line in flight is dropped. The key front end
-keeps running. A key that the core had copied before the reset (acknowledge
-raised) completes its handshake without an install, and its slot stays
-unloaded. A key whose request the core had not yet copied is copied after the
-reset and installed once the tables are initialized.
+keeps running. A key whose request the core sees during the reset, copied
+before the reset or not, completes its handshake without an install, and its
+slot stays unloaded. This covers every key whose fourth word was taken more
+than two core cycles before ``core_rst_n`` was released. A key whose fourth
+word is taken after the release is copied and installed once the tables are
+initialized. In the two cycles before the release either can happen, since
+the request and the reset each pass a two-flop synchronizer.
 
 A key reset alone clears the word count, ``key_load_ready`` and the request,
 so words collected so far are dropped. The held key and held slot have no
@@ -1138,6 +1145,15 @@ that arrived up to three key cycles after the request fell, 15 ns at
 200 MHz. This sets the upper limit of ``key_clk`` (the margin holds up to
 about 600 MHz), and there is no lower limit.
 
+Both resets asserted together, at their minimum lengths and from any start
+state, leave every slot unloaded. The key reset clears the request only on
+the first ``key_clk`` edge, which comes after the core reset has ended when
+``key_clk`` is slow enough. A request still seen then, even one older than
+the key reset such as a start state's, was seen during the core reset and is
+answered without a copy. Its acknowledge falls within the bound above, so
+``key_load_ready`` rises on the third ``key_clk`` edge after ``key_rst_n`` is
+released, as after a key reset alone.
+
 Register reset policy
 ---------------------
 
@@ -1145,8 +1161,9 @@ Control registers have a synchronous reset: valid bits, handshake and state
 registers, counters and pointers, ID outstanding vectors, tag allocation
 vectors, ``ks_ready``, slot-loaded flags, the reset register stages and the
 table initialization counter. The core's key acknowledge is the one handshake
-register whose reset waits for the request to be seen low. A core reset clears
-it only in a cycle in which the synchronized request is 0. The last and
+register whose reset value is not a constant. A core reset loads it with the
+synchronized request, so it clears only in a cycle in which the request is
+seen low. The last and
 response fields of the AXI output registers are reset too, so that no control
 output is unknown before its first transfer. Data registers have no reset and
 are qualified by a valid bit that has one: AXI payloads, tag state fields,
