@@ -1406,8 +1406,8 @@ SLVT logic cells, because in RVT the bypass's AO332 and AO21 select is about
 where repair resized a gate, because an AND2x2 that release 1.0 sized up to
 AND2x4 is an AND2x2 again in the change's netlist. The cones are those of the
 current RTL, counted in the part where the metal-only stage uses each master
-(on the current RTL synthesis maps the compares with OR3, OR4, OA33 and NAND2
-cells among others).
+(on the current RTL synthesis maps the compares with OR3, OR4, OA33, NAND2
+and AND4 cells among others).
 
 .. list-table:: Bypass bank at the top
    :header-rows: 1
@@ -1418,14 +1418,14 @@ cells among others).
      - ties
      - masters and place
    * - region
-     - 308
+     - 316
      - 20
      - the cone part of the change (AO21, AO332, INV, AND4, AND5 and others)
        and 16 BUFx4 for the bypass's four selects of about fifty loads each,
        spread evenly over the room that the floorplan kept beside the tensor
        table's read data
    * - compare
-     - 161
+     - 164
      - 11
      - AO32, AO221, AO33, OR5 and others, at the placed middle of the
        registers and gates that each compare of the change reads
