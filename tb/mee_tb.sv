@@ -11,6 +11,7 @@ module mee_tb;
   localparam int  KEY_RESET_CYCLES  = 4;
   localparam real KEY_PERIOD_NS     = 5.0;
   localparam real FAST_KEY_PERIOD_NS = 2.0;   // above the specified key_clk, for one reset_key step
+  localparam real SLOW_KEY_PERIOD_NS = 20.0;  // 50 MHz, so a core reset fits between two key_clk edges
   localparam int  RESET_CORE_WATCHDOG = 60000;
   localparam int  KEYSTREAM_BOUND   = 29;
   localparam int  READ_BEAT_BOUND   = 6;
@@ -30,7 +31,15 @@ module mee_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
+  // The reset_key run powers up at 50 MHz with its first key_clk edge at 13.87 ns, after the core
+  // reset that it asserts at 0.2 ns has ended. The edges stay on the grid of the 5 ns clock, so the
+  // run's later steps keep the phase to core_clk that every other run has.
   initial begin
+    string run;
+    if ($value$plusargs("test=%s", run) && run == "reset_key") begin
+      key_period_ns = SLOW_KEY_PERIOD_NS;
+      key_offset_ns = 3.87;
+    end
     #(key_offset_ns);
     forever #(key_period_ns / 2.0) key_clk = ~key_clk;
   end
@@ -2083,6 +2092,66 @@ module mee_tb;
     end
   endtask
 
+  // Edge on which key_load_ready rises, called as key_rst_n ends
+  task automatic check_ready_rise(string what);
+    int rise;
+    rise = 0;
+    while (key_load_ready !== 1'b1 && rise < 100) begin
+      @(posedge key_clk);
+      @(negedge key_clk);
+      rise++;
+    end
+    if (key_load_ready !== 1'b1)
+      fail($sformatf("%s: key_load_ready still low %0d key_clk edges after key_rst_n ended, expected high from edge 3",
+                     what, rise));
+    else if (rise != 3)
+      fail($sformatf("%s: key_load_ready rose on key_clk edge %0d after key_rst_n ended, expected edge 3", what, rise));
+  endtask
+
+  // One read on each slot once the ports open after both resets, each refused at the NoC port
+  task automatic check_slots_unloaded(string what, int tensor, int index);
+    Txn t;
+    bit forwarded;
+    int beats;
+    int refused_beats;
+    int start;
+    while (cycle < quiet_until)
+      @(posedge core_clk);
+
+    // Both resets together at their minimum lengths leave every slot unloaded
+    for (int slot = 0; slot < 4; slot++) begin
+      slots[slot].set(NO_KEY);
+      slots[slot].pending = NO_KEY;
+    end
+
+    for (int slot = 0; slot < 4; slot++) begin
+      t = line_read(tensor, 2'(slot), line_of(tensor, 4 * index + slot));
+      issue(t);
+      forwarded = 0;
+      beats = 0;
+      refused_beats = 0;
+      start = cycle;
+      while (!t.done && !t.dropped && cycle - start < 1000) begin
+        @(posedge core_clk);
+        if (mc_arvalid)
+          forwarded = 1;
+        if (t.accepted && noc_rvalid && noc_rready && noc_rid == t.id) begin
+          beats++;
+          if (noc_rresp == SLVERR)
+            refused_beats++;
+        end
+      end
+      if (!t.done)
+        fail($sformatf("%s: %s not answered within 1000 cycles", what, t.describe()));
+      if (t.forward || forwarded)
+        fail($sformatf("%s: %s reached the controller (bench %0d, mc_arvalid %0d)",
+                       what, t.describe(), t.forward, forwarded));
+      if (beats != 4 || refused_beats != 4)
+        fail($sformatf("%s: %s got %0d of %0d R beats SLVERR, expected 4 of 4",
+                       what, t.describe(), refused_beats, beats));
+    end
+  endtask
+
   // WORKLOAD
 
   task automatic test_workload();
@@ -3151,6 +3220,24 @@ module mee_tb;
     int        step;
     int        start;
 
+    // Power-up with both resets at their minimum lengths, asserted before the first edge of
+    // either clock, and the first key_clk edge after the core reset has ended. This passes from a
+    // zero start state and is here for gate-level simulation, whose random start state can hold the
+    // key request high and its acknowledge low.
+    #(period_ns * 0.2);
+    fork
+      core_reset();
+      key_reset();
+    join
+    check_ready_rise("power-up");
+    check_slots_unloaded("power-up", 89, 0);
+
+    // Back to 5 ns between a falling and a rising edge, which keeps the rising edges on their grid
+    @(negedge key_clk);
+    #(1.0);
+    key_period_ns = KEY_PERIOD_NS;
+    repeat (2) @(posedge key_clk);
+
     bring_up();
     load_key(2'd0, rng_test.next128());
     load_key(2'd1, rng_test.next128());
@@ -3229,7 +3316,10 @@ module mee_tb;
     KeyJob     next;
     int        length;
     int        step;
+    int        start;
     real       lag;
+    real       phases [3] = '{0.3, 7.0, 14.0};
+    string     what;
 
     // No reset at first: the design runs from whatever state it starts in
     wait_cycles(20);
@@ -3284,6 +3374,35 @@ module mee_tb;
       wait_idle();
     end
     pass_pair(82, 2'd0, 4, 0, "pass after the handshake sweep");
+
+    // Both resets 0.3, 7 and 14 ns after the fourth word of a load, with key_clk at 50 MHz. In the
+    // first two the core reset ends before the key reset's first edge clears the request.
+    wait_idle();
+    key_period_ns = SLOW_KEY_PERIOD_NS;
+    repeat (2) @(posedge key_clk);
+    foreach (phases[i]) begin
+      job = new(2'd2, rng_test.next128(), 0);
+      job.key_id = add_key(job.key);
+      key_queue.push_back(job);
+      start = cycle;
+      do begin
+        @(posedge key_clk);
+        #(phases[i]);
+      end while (job.words < 4 && cycle - start < 2000);
+      if (job.words < 4) begin
+        fatal($sformatf("key load of slot 2 not taken at %0.1f ns", key_period_ns));
+        return;
+      end
+      fork
+        core_reset();
+        key_reset();
+      join
+      what = $sformatf("resets %0.1f ns after the fourth key word", phases[i]);
+      check_ready_rise(what);
+      check_slots_unloaded(what, 89, i);
+    end
+    key_period_ns = KEY_PERIOD_NS;
+    repeat (2) @(posedge key_clk);
   endtask
 
   // RANDOM MIX
