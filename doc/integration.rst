@@ -225,9 +225,9 @@ in the netlist or the DEF by that prefix.
   so a spare flop used for logic stays in its chain and shifts like any
   other flop.
 
-  In the layouts of release 1.3 (record "Release 1.3: key handshake across
-  resets, unfolded read lines"), all 40 cluster flops of a slice run free. At
-  the top, 34 of the 47 cluster flops run free and 13 stand behind a gate,
+  In the layouts of release 1.4 (record "Release 1.4: both resets from a
+  random start state"), all 40 cluster flops of a slice run free. At the
+  top, 32 of the 44 cluster flops run free and 12 stand behind a gate,
   for clusters with no free-running register within 60 um:
 
   .. list-table:: Top-level cluster flops behind a clock gate
@@ -237,27 +237,24 @@ in the netlist or the DEF by that prefix.
      * - clock gate
        - flops
        - clusters
-     * - ``u_controller_port.u_aw.u_out_gate.u_icg``
-       - 1
-       - g7_0
      * - ``u_integrity.u_mac_gate.u_icg``
-       - 1
-       - g16_2
-     * - ``u_integrity.u_queued_gate.u_icg``
-       - 6
-       - g16_5, g16_6, p411_158, p419_215, p449_2, p509_2
-     * - ``u_integrity.u_result_gate.u_icg``
        - 2
-       - g12_2, p391_2
+       - g16_6, p449_2
+     * - ``u_integrity.u_queued_gate.u_icg``
+       - 4
+       - g16_2, g16_5, p411_158, p509_2
+     * - ``u_integrity.u_result_gate.u_icg``
+       - 3
+       - g12_2, p333_2, p391_2
+     * - ``u_read_path.u_mc_r.u_main_gate.u_icg``
+       - 2
+       - g8_0, g9_0
      * - ``u_read_path.u_noc_r.u_out_gate.u_icg``
        - 1
-       - p352_219
-     * - ``u_write_path.u_mc_w.u_out_gate.u_icg``
-       - 2
-       - g9_0, p333_2
+       - p375_219
 
-  Five flops on free-running leaves stand over 60 um from their registers
-  (g8_0, p3_2, p61_2, p90_202 and p119_2, 67 to 173 um from them).
+  Three flops on free-running leaves stand over 60 um from their registers
+  (p130_1, p3_2 and p61_2, 138 to 165 um from them).
 
 Power
 =====

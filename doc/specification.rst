@@ -1385,14 +1385,14 @@ ECO"). The integration notes count the flops that stand behind a gate.
    * - top
      - 28
      - 28.9 um
-     - 47 (35 lattice, 3 beside cells, 9 in free room), 611
-     - 47.6 um
+     - 44 (33 lattice, 4 beside cells, 7 in free room), 572
+     - 58.4 um
      - 60 um
 
 At the top the cells stand only in the 3.5 um south strip and the north
 strip, since the slices fill the row between them, so the top's clusters come
-to 1.58% of its placed cells. A slice's spares are 1.05% of its cells
-(release 1.3 build).
+to 1.49% of its placed cells. A slice's spares are 1.05% of its cells
+(release 1.4 build).
 
 The top also holds a bank for the functional ECO (the tensor-table version
 bypass), so that the change can be made as a metal-only stepping of the base.
@@ -1525,7 +1525,7 @@ From release 1.2 on, power on release 1.1's workload, mode and macro powers must
 least 20% below release 1.1: at most 35.4 mW a slice and 164.6 mW at the top and in the ECO
 revision (``power_mw`` goals of the sign-off configurations).
 
-.. list-table:: Power by group, mW, leakage counted in each group (release 1.1: build of e895475; release 1.2: build of 2816532; release 1.3: build of 5347830)
+.. list-table:: Power by group, mW, leakage counted in each group (release 1.1: build of e895475; release 1.2: build of 2816532; release 1.3: build of 5347830; release 1.4: build of bf89a84)
    :header-rows: 1
    :widths: 16 12 12 14 12 12 10
 
@@ -1571,14 +1571,21 @@ revision (``power_mw`` goals of the sign-off configurations).
      - 148.61
      - 0.56
      - 157.70
+   * - top, release 1.4
+     - 2.24
+     - 3.56
+     - 3.32
+     - 148.61
+     - 0.54
+     - 157.72
 
 The SRAM clock gates cut a slice's macro power by 10.4 mW and the top's own four macros by
 6.6 mW, since each macro now draws its internal energy only in the cycles that access it. In a
 slice the worst drop stands at a macro's supply pins: 0.55% (VDD) at a round-key macro. The
 top's macros are its four slices (each counted at its own run's 33.96 mW) and its four SRAMs, and
 its worst drop stands at a slice's pins too: 1.18% on VSS at ``u_slice2`` and 1.04% on VDD at
-``u_slice3``. In release 1.3 the slice is unchanged, the top draws 157.70 mW with drops of
-1.04% (VDD) and 1.18% (VSS), and the metal-only ECO revision draws 157.72 mW.
+``u_slice3``. In release 1.4 the slice is unchanged, the top draws 157.72 mW with drops of
+1.04% (VDD) and 1.18% (VSS), and the metal-only ECO revision draws 157.74 mW.
 The figures rest on the typical-only SRAM views and on the assumed bump map of the integration
 notes, so they are estimates.
 
@@ -1647,10 +1654,10 @@ slice (48,280 without spares) and 36,933 at the top (35,793 without spares),
 (record "Release 1.1: the metal-only bypass closed in the base"). Release 1.2
 counts 49,846 placed cells a slice and 38,982 at the top, 238,366 in all (record
 "Release 1.2: SRAM clock gating"); the top's 2,000 more come mostly from its
-route stage's hold repair to 12 ps. Release 1.3 counts 49,846 placed cells a
-slice and 39,996 at the top, 239,380 in all, with 40,229 synthesized a slice and
-21,732 at the top (record "Release 1.3: key handshake across resets, unfolded
-read lines"). The placed
+route stage's hold repair to 12 ps. Release 1.4 counts 49,846 placed cells a
+slice and 39,513 at the top, 238,897 in all, with 40,229 synthesized a slice and
+21,557 at the top (record "Release 1.4: both resets from a random start
+state"). The placed
 counts add taps, port buffers, the clock tree and the buffers of placement,
 hold and slew repair. The ECO's synthesized count is that of the changed
 RTL; in release 1.0 its layout added 295 cells to the base's routed top and
