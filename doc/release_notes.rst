@@ -6,6 +6,32 @@ Walhalla-MEE is handed over as two revisions, the base and the ECO revision ``me
 each release is signed off at every level (``mee_slice``, ``mee`` and ``mee_eco``) from one clean
 build. The figures below name the run that made them, and the run records hold the reports.
 
+Release 1.4
+===========
+
+Release 1.4 mends one defect of release 1.3 and keeps its targets. The slice's RTL and layout
+are release 1.2's, and the top was laid out again.
+
+- Both resets asserted together at their minimum lengths, with ``key_clk``'s first edge after
+  the core reset's end, no longer load a key slot with a request older than the key reset, such
+  as a start state's. A core reset now answers every request that the core sees during the reset
+  without a copy, so a key whose fourth word is taken before ``core_rst_n`` is released is
+  dropped, and ``key_load_ready`` rises on the third ``key_clk`` edge after the key reset.
+
+The testbench has one new step in each of the ``reset_both`` and ``reset_key`` runs. The first
+fails on release 1.3 in the RTL simulation, and the second, a power-up before the first clock
+edge, fails on release 1.3's netlists in gate-level simulation from two of its four start
+states. The bypass bank is recounted for the new RTL's ECO cones (480 cells in its region and
+compare parts).
+
+In the clean build of commit bf89a84 (record "Release 1.4: both resets from a random start
+state"), every level gave SIGNOFF PASS with ``--record`` and passed its release run. The top
+draws 157.72 mW at +45.3 ps of setup and +15.8 ps of hold, and the metal-only ECO revision
+157.74 mW at +32.3 ps and +15.8 ps with no cell added or moved. The all-layer fallback adds 270
+cells, within its goal of 300.
+Its sign-off with ``--record`` passed in the same build, at +23.1 ps of setup and +15.8 ps of
+hold, so no pending item is left.
+
 Release 1.3
 ===========
 

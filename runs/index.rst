@@ -460,3 +460,75 @@ it in a whole run with ``--record``, and later runs are held within 2% of it.
      - -
      - 0
      - 5,685
+   * - `2026-12-28-release-1.4.rst <2026-12-28-release-1.4.rst>`_
+     - mee_eco_metal
+     - development build of dd54b2d: metal-only stage at its extraction, two compare AND4 on region spares 196 um away
+     - -146.4
+     - -211.5
+     - +16.6
+     - -
+     - -
+     - -
+   * - `2026-12-28-release-1.4.rst <2026-12-28-release-1.4.rst>`_
+     - mee
+     - development build of 625eaf0: sign-off of the layout and logic groups, drc left out
+     - +45.3
+     - 0
+     - +15.8
+     - -
+     - -
+     - 5,652
+   * - `2026-12-28-release-1.4.rst <2026-12-28-release-1.4.rst>`_
+     - mee_eco_metal
+     - development build of 625eaf0: metal-only stage +18.6 ps at its extraction; sign-off of the layout and logic groups
+     - +32.3
+     - 0
+     - +15.8
+     - -
+     - -
+     - 5,652
+   * - `2026-12-28-release-1.4.rst <2026-12-28-release-1.4.rst>`_
+     - mee
+     - gate-level simulation of the release 1.3 netlists (5347830) with the release 1.4 testbench: 20 of 24 items
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `2026-12-28-release-1.4.rst <2026-12-28-release-1.4.rst>`_
+     - mee_slice
+     - release build of bf89a84: sign-off SIGNOFF PASS; release run SIGNOFF PASS
+     - +29.3
+     - 0
+     - +8.9
+     - -
+     - 0
+     - 8,237
+   * - `2026-12-28-release-1.4.rst <2026-12-28-release-1.4.rst>`_
+     - mee
+     - release build of bf89a84: sign-off SIGNOFF PASS; release run SIGNOFF PASS
+     - +45.3
+     - 0
+     - +15.8
+     - -
+     - 0
+     - 5,652
+   * - `2026-12-28-release-1.4.rst <2026-12-28-release-1.4.rst>`_
+     - mee_eco
+     - release build of bf89a84: metal-only ECO, sign-off SIGNOFF PASS, release run SIGNOFF PASS
+     - +32.3
+     - 0
+     - +15.8
+     - -
+     - 0
+     - 5,652
+   * - `2026-12-28-release-1.4.rst <2026-12-28-release-1.4.rst>`_
+     - mee_eco_all_layer
+     - release build of bf89a84: all-layer fallback, sign-off with --record SIGNOFF PASS, 270 cells added
+     - +23.1
+     - 0
+     - +15.8
+     - -
+     - 0
+     - 5,679
